@@ -213,10 +213,11 @@ numbers the symbols of the new slot.
 The symbol whose start lies within 144 samples before or after the strobe is
 symbol 0 of the new slot. The window is counted in samples as the core side
 of the capture FIFO reads them, a fraction of a sample after they pass the
-port, so at the ports it is exact to within one sample. A start at most 143 samples from the strobe
-always gives symbol 0, and one 146 or more samples away never does. The
-index is settled before the prefix ends. Later symbols take indices 1 to 13,
-and any symbol after index 13 keeps 13 until the next strobe.
+port, so at the ports it is exact to within one sample. A start at most 143
+samples from the strobe always gives symbol 0, and one 146 or more samples
+away never does. The index is settled before the prefix ends. Later symbols
+take indices 1 to 13, and any symbol after index 13 keeps 13 until the next
+strobe.
 
 After a core reset the index is 13 until the first accepted strobe. A
 ``dfe`` reset leaves the numbering as it is. A symbol start that is dropped
@@ -456,9 +457,9 @@ From edge ``S+1`` on, ``timing_valid`` is low, and ``slot_strobe`` and
 ``timing_ready`` are ignored. A transfer at edge ``S+1`` itself still takes
 place, because the word was presented in the cycle before. The gap ends no
 earlier than eight cycles of the new clock after the block's mux has changed
-over, and ``timing_valid`` then rises again if a word waits. Words formed in the gap
-wait as usual. The east ports are timed on the old clock up to edge ``S+1``
-and on the new clock after the gap.
+over, and ``timing_valid`` then rises again if a word waits. Words formed in
+the gap wait as usual. The east ports are timed on the old clock up to edge
+``S+1`` and on the new clock after the gap.
 
 The switch clears the valid bits of both stored channel estimates, so the
 first reference symbol after it gives no phase pair. Capture loses no sample
@@ -513,8 +514,8 @@ reset port falls or rises, on the clock named.
        the rise.
      - A reference symbol in capture is abandoned, counted as skipped, and
        its half is freed. If it was the slot's last reference symbol, the
-       slot's word is formed as for a skipped one. Symbol numbering goes on as given under Slot
-       strobe. The ring and east ports are not affected.
+       slot's word is formed as for a skipped one. Symbol numbering goes on
+       as given under Slot strobe. The ring and east ports are not affected.
    * - ring
      - ``ring_out`` is all zeros from the second ``ring_clk`` edge after the
        fall until the node leaves reset, at most five edges after the rise.
@@ -584,7 +585,7 @@ Conflicts
    * - A ring write and an internal update of the same register in one cycle
      - The ring write wins. This applies to ``TIMING`` and ``FREQUENCY``
        against the loop update, and to the slot number in ``SLOT`` against
-       the strobe increment. In different cycles the later one stands.
+       the strobe increment. In different cycles they apply in order.
    * - A ring read and an internal update in one cycle
      - The read returns the value before the update.
    * - A write to ``clock_select`` and an accepted strobe
@@ -643,5 +644,5 @@ word is presented.
 Software writes the new clock to the block and to both neighbours within the
 same slot. The front end delivers samples at the mode's rate and keeps the
 symbol lengths that the ``PREFIX`` registers give. The ring master resends a
-request that was answered with retry or error, and sends nothing through the
-node while the block's ring domain is in reset.
+request that was answered with retry, or with error during a core reset, and
+sends nothing through the node while the block's ring domain is in reset.
