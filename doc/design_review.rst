@@ -1,0 +1,205 @@
+Astoria-TAE design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements. Each finding was shown with a concrete case worked by hand,
+and the specification was changed to fix it. A second reading of the revised
+plan against the requirements gave rows 12 to 17. Nothing was run in either
+review. The last two columns name the test or run that covers each fix and
+say whether it is in the repository at this revision. A later change to the
+architecture is reviewed in the same way and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 30 20 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - 1
+     - In-place IFFT write-back. Reading two banks a cycle puts a block's
+       second pair one cycle late, and without a write mask a word is
+       written only when all four butterflies are done. The write then lands
+       at R+12, on a read cycle, or at R+13, past the 12-cycle limit. At 1
+       unit the last butterfly ends at R+14.
+     - serious
+     - Whole blocks are read and written on alternate cycles, with the write
+       permute in the pin-side register, so L is 11 at 2 and 3 units. The
+       1-unit build uses two multiply stages and one adder stage and keeps L
+       at 11.
+     - assertions in ``u_fft`` (write-back within 12 cycles) and
+       ``u_buffers`` (no read and write of one macro in a cycle),
+       ``tests/unit/fft``
+     - planned
+   * - 2
+     - Ring handshake after a reset of one side. A core reset in mid-request
+       cleared the core's copy of the toggle, so a ``clock_select`` write
+       already reported as failed ran after the release. A ring reset alone
+       made the core run a request that nobody sent.
+     - serious
+     - A request pending at a core reset is answered with error, and its late
+       acknowledge is ignored. At the release the core loads its acknowledge
+       toggle with the synchronized request toggle. The ring reset is
+       handled as in row 15.
+     - ``test=core_reset``, ``test=ring_reset``
+     - planned
+   * - 3
+     - East port during a clock switch. From A to B at phase 0 the core has
+       no edge from 678 to 2,712 ps, so a one-cycle strobe is lost, and a
+       receiver with ``timing_ready`` high takes the held word two or three
+       times.
+     - serious
+     - The select reaches the mux only in the cycle after a strobe.
+       ``timing_valid`` is low until eight cycles of the new clock have
+       passed, and the strobe and ``timing_ready`` are ignored in that gap.
+       The interface states when the neighbours change clock.
+     - ``tests/clock_mux``, ``test=clock_switch``
+     - planned
+   * - 4
+     - Shift timing of the mux's own registers. The shift constraints must
+       declare ``clk_hi`` for them, and with 300 ps of uncertainty a
+       falling-to-rising synchronizer path has 39 ps against 80 to 140 ps of
+       clock-to-output and setup.
+     - moderate
+     - Only rising-edge synchronizers, with the clock gate's latch changing
+       the enable while its source is low. Case analysis holds both gate
+       enable registers at 0 in shift.
+     - ``signoff run``, slack in ``shift`` at SS and FF
+     - planned
+   * - 5
+     - Capture FIFO reset across sides. A 2.7 ns core reset is over before
+       the ``dfe`` side sees it. The core reads five stale words, the write
+       pointer then jumps by three Gray bits, and about sixteen wrong
+       samples enter the symbol.
+     - moderate
+     - A minimum pulse of three cycles of the domain's slowest clock, and the
+       FIFO reset handshake of row 14.
+     - ``test=core_reset``, ``test=dfe_reset``
+     - planned
+   * - 6
+     - Stored estimates after a reset or a mode switch. The phase term uses
+       an estimate that is unknown after power-up, of unknown age after a
+       core reset, and on the other subcarrier grid after a switch.
+     - moderate
+     - Each antenna's estimate has a valid bit, cleared by a core reset and
+       by a clock switch. While it is clear, no phase term is taken.
+     - ``test=core_reset``, ``test=clock_switch``, ``tests/reset``
+     - planned
+   * - 7
+     - Drop rule at 1 unit. Judged at the symbol's end, symbol k+2 of a
+       burst counts as captured although no half was free for its first 161
+       samples.
+     - moderate
+     - Capture decides at the first sample after the prefix, and skips and
+       counts the whole symbol.
+     - ``tests/burst``
+     - planned
+   * - 8
+     - Phase pairs of uneven spacing. With a symbol skipped, pairs one and
+       two symbols apart are summed, which overstates the frequency error
+       1.5 times and halves the unambiguous range.
+     - moderate
+     - Each kept symbol carries its index, and only a pair exactly one
+       symbol apart gives a phase term.
+     - ``tests/burst``
+     - planned
+   * - 9
+     - Long prefix. Symbol 0 in mode A (352 samples) and symbols 0 and 7 in
+       mode B (320) have longer prefixes, so a fixed 288 captures a
+       symbol-0 reference 64 samples early and biases the timing loop.
+     - minor
+     - A prefix register for each symbol index.
+     - ``test=symbol0``, ``test=mode_b``
+     - planned
+   * - 10
+     - Core clock insertion. Clock pins under the south tier put 84 um of
+       unbuffered wire before the mux, and the mux chain alone is 158 ps in
+       RVT at SS, so insertion is at least about 397 ps against 380.
+     - moderate
+     - A gap at the centre of each tier with ``u_core_clock`` above the clock
+       pins, 110 ps for port and mux and 270 ps for the tree, and LVT or
+       SLVT clock cells.
+     - ``scripts/clock_report.tcl``
+     - planned
+   * - 11
+     - Scan chain ends. The ring-domain flops sit at the north edge, about
+       212 um from chain ends at the south pins.
+     - minor
+     - Ring and ``dfe`` chains start and end at their own units.
+     - ``tests/scan``
+     - planned
+   * - 12
+     - Frequency phase taken at hypothesis 0 when another hypothesis wins.
+       With a one-bin offset the hypothesis-0 products carry a
+       pseudo-random phase, so the frequency error is noise.
+     - serious
+     - After the decision, a phase pass for each antenna correlates again at
+       the winning shift, writes the estimate and accumulates the phase.
+       The rotation that a whole-bin offset gives over the prefix is
+       removed before the frequency error is formed.
+     - ``test=offset_bin``
+     - planned
+   * - 13
+     - No rule tied the slot strobe to symbol 0. A strobe 20 ns after symbol
+       0's start leaves that symbol at index 13 of the old slot and
+       renumbers the whole slot.
+     - serious
+     - The symbol whose start lies within 144 samples before or after the
+       strobe is symbol 0. The index is settled before the prefix ends,
+       because no prefix is shorter than 288 samples.
+     - ``test=strobe_late``, ``test=symbol0``
+     - planned
+   * - 14
+     - A reset of one domain alone hung the capture FIFO or left its
+       pointers out of step, because the shortest core pulse can fall
+       between two ``dfe_clk`` edges.
+     - serious
+     - A four-phase handshake. Each side holds a request from its reset
+       until the other side acknowledges with its in-reset flag, and either
+       request holds both sides, so any pulse restarts both pointers once.
+     - ``test=core_reset``, ``test=dfe_reset``, ``tests/reset``
+     - planned
+   * - 15
+     - A ring reset during a request made the core perform accesses that
+       nobody sent.
+     - serious
+     - The ring reset is synchronized into the core, which starts no access
+       and copies the request toggle into its acknowledge. The ring side
+       resets its toggle to 0 and sends a new request only once the
+       synchronized acknowledge matches it.
+     - ``test=ring_reset``
+     - planned
+   * - 16
+     - A core reset could leave the block and the frame timer on different
+       clocks, so the strobe and the timing word were timed on one clock
+       and taken on the other.
+     - serious
+     - A core reset selects ``clk_hi`` at once. The frame timer and the
+       receiver are on ``clk_hi`` before the release, and the east port is
+       idle until eight ``clk_hi`` cycles after it, when the mux has
+       settled.
+     - ``test=core_reset``, ``tests/clock_mux``
+     - planned
+   * - 17
+     - The insertion budget left 8 ps for the timing-word output path. Its
+       data must leave by 678 - 270 - 20 = 388 ps after the port edge,
+       against a 380 ps insertion limit.
+     - moderate
+     - The tree is budgeted from the output path. The timing-word and
+       ``timing_valid`` registers sit at the east pins and are clocked at
+       about 290 ps, the others at about 350 ps, within the 60 ps skew. The
+       specification's budget table states it.
+     - ``scripts/clock_report.tcl``, ``signoff run`` port timing
+     - planned
+
+The reviews found no fault in the bank map (every radix-4 block of every pass
+in four banks), the memory capacities, the six ping-pong passes ending in the
+capture half, or the 12 core cycles a sample in both modes. The processing
+and latency totals meet their limits, the mux gives no pulse shorter than
+half a ``clk_hi`` period, and the capture FIFO never fills. The 600 ps
+crossing bounds hold over paths of at most about 300 um, and the read path
+takes at most about 553 ps of 678 at SS. The pin counts of each edge, the
+floorplan sums and the cell estimates were also checked.
