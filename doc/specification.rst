@@ -1,0 +1,800 @@
+Astoria-TAE specification
+=========================
+
+Astoria-TAE estimates the downlink timing and carrier frequency of a
+non-terrestrial 5G handset from the reference symbols of each slot, and
+issues the next slot's uplink timing advance and frequency precompensation as
+one 64-bit timing word. It is one flat hardened block, ``astoria_tae``, in
+ASAP7, with 24 single-port SRAM macros (``fakeram_256x128``).
+
+The core runs from ``clk_hi`` (1474.56 MHz) in mode A, with 30 kHz
+subcarriers at 122.88 Msps, and from ``clk_lo`` (737.28 MHz) in mode B, with
+15 kHz subcarriers at 61.44 Msps. Both modes use a 4096-point transform, and
+a symbol of 4384 samples (4096 plus a 288-sample prefix) lasts 52,608 core
+cycles in both, because the core clock is 12 times the sample rate.
+
+The block is not partitioned. About 82,000 instances fit one sign-off level,
+and a partition boundary would split the 60 ps core skew and the 380 ps
+insertion budget between two trees.
+
+Units
+-----
+
+The sizing parameter ``BUTTERFLY_UNITS`` of ``astoria_tae`` sets the number
+of butterfly units. It is planned at 2 and accepted from 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Clock
+     - Function
+   * - capture
+     - ``tae_capture``
+     - ``u_capture``
+     - dfe, core
+     - dual-clock FIFO, symbol numbering, prefix removal, reference-symbol
+       gating, drop decision, packing of four samples to a word
+   * - buffers
+     - ``tae_buffers``
+     - ``u_buffers``
+     - core
+     - 24 SRAM wrappers, pin-side registers, four read and four write lanes,
+       buffer select, client arbitration
+   * - transform
+     - ``tae_fft``
+     - ``u_fft``
+     - core
+     - pass sequencer, address generator, bank permute, block floating point
+   * - butterfly
+     - ``tae_butterfly``
+     - ``u_fft.u_butterfly[i]``
+     - core
+     - radix-4 butterfly with three complex twiddle multipliers
+   * - twiddles
+     - ``tae_twiddle_rom``
+     - ``u_fft.u_twiddle``
+     - core
+     - one-eighth-wave table with symmetry logic
+   * - correlator
+     - ``tae_correlator``
+     - ``u_correlator``
+     - core
+     - Gold sequence generator, conjugate multiply, integer-bin shift,
+       channel estimate update and phase accumulation
+   * - detector
+     - ``tae_detector``
+     - ``u_detector``
+     - core
+     - delay-profile power, peak, first path, fractional interpolation,
+       phase angle
+   * - sequencer
+     - ``tae_sequencer``
+     - ``u_sequencer``
+     - core
+     - slot schedule, engine commands, loop filters, timing word, clock switch
+   * - ring node
+     - ``tae_ring_node``
+     - ``u_ring_node``
+     - ring
+     - ring pass-through, request and response handshake
+   * - registers
+     - ``tae_registers``
+     - ``u_registers``
+     - core
+     - configuration and status registers, core side of the ring handshake
+   * - clocking
+     - ``tae_clock_mux``, ``tae_test_clock_mux``, ``tae_reset_sync``
+     - ``u_core_clock``, ``u_dfe_clock``, ``u_ring_clock``,
+       ``u_core_reset_sync``, ``u_dfe_reset_sync``, ``u_ring_reset_sync``
+     - all
+     - glitch-free core clock mux with test override, test override of the
+       other roots, reset synchronizers
+
+Leaf wrappers are ``tae_sram`` (around ``fakeram_256x128``),
+``tae_clock_gate`` (around an ``ICGx*`` cell, test enable on
+``scan_enable``) and ``tae_sync`` (two-flop synchronizer). The transform, the
+correlator and the detector each run behind a ``tae_clock_gate`` that the
+sequencer enables while the unit has work, and during a reset.
+
+Memories
+--------
+
+Every SRAM is a 256-word by 128-bit single-port macro. A word holds four
+complex samples of 16-bit I and Q, lane ``m`` in bits ``32m+31:32m``, with I
+in the lower half of each lane. Three buffers of four banks each are built
+from them, and bank ``b`` of every buffer belongs to read lane ``b`` and write
+lane ``b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros
+     - Instances in ``u_buffers``
+     - Contents
+   * - capture
+     - 16
+     - ``u_capture_p{0,1}_a{0,1}_b{0..3}``
+     - half ``p``, antenna ``a``, bank ``b``: 4096 samples of one symbol
+   * - scratch
+     - 4
+     - ``u_scratch_b{0..3}``
+     - 4096 samples of one transform
+   * - estimate
+     - 4
+     - ``u_estimate_{0..3}``
+     - previous channel estimate, 2048 resource elements an antenna
+
+Capture halves and the scratch store a 4096-sample array by position ``p``
+(12 bits, six base-4 digits ``d5..d0``). Word ``w = p >> 2`` holds positions
+``4w`` to ``4w+3`` in lanes 0 to 3. The word is placed in bank
+``(d5+d4+d3+d2+d1) mod 4`` at address ``w >> 2``. The four positions that
+differ in any one digit therefore lie in four different banks, so every
+radix-4 block of every pass reads and writes four banks at once. Capture
+writes through the same map.
+
+The estimate buffer holds antenna ``a``'s estimate for resource element
+``i`` at word ``512a + (i mod 512)``, lane ``i >> 9``, and uses the plain
+interleave bank ``w mod 4`` and address ``w >> 2``. The phase pass reads and
+writes it one word at a time (see Processing schedule).
+
+Read and write lanes
+~~~~~~~~~~~~~~~~~~~~
+
+A client presents a read request on lane ``b`` (buffer, address) in cycle
+``C``. The pin-side register of the addressed macro takes it at edge
+``C+1``, the macro reads at edge ``C+2`` (the read edge ``R``), and the data
+is registered after the lane's buffer select at the channel mouth at edge
+``C+3`` (``R+1``). A write request presented in cycle ``C`` is taken by the
+pin-side register at ``C+1`` and written at edge ``C+2``. The buffer select
+encodes capture half ``p`` and antenna ``a`` as ``2p+a``, the scratch as 4
+and the estimate as 5.
+
+The transform, the correlator and the detector are clients of the lanes.
+Only one of them is active at a time, and an idle client drives no request,
+so ``u_buffers`` combines the clients' requests by OR and asserts that no two
+are active on one lane. Capture has a write port of its own into the capture
+macros of its fill half. The sequencer never lets a client address the half
+that capture is filling, and ``u_buffers`` asserts it. No macro is read and
+written in the same cycle, which ``u_buffers`` also asserts.
+
+Arithmetic
+----------
+
+The reference model in ``model/`` is bit-exact with the RTL, and this section
+gives the rules that both follow. Values are two's complement. ``x >>> s`` is
+an arithmetic shift (rounding toward minus infinity), ``sat16`` clamps to
+[-32768, 32767], and ``trunc(a/b)`` rounds a quotient toward zero.
+
+Transform passes
+~~~~~~~~~~~~~~~~
+
+Every pass of the forward transform (FFT) and the inverse transform (IFFT)
+has the same form. It acts on one base-4 digit ``q`` of the position. For
+each group of four positions ``p_m = base + m * 4^q`` (``m`` = 0 to 3) the
+butterfly multiplies each input by its twiddle, ``t_m = x_m * W(e_m)``, takes
+the four-point transform and writes output ``k`` back to ``p_k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - FFT
+     - IFFT
+   * - ``y0``
+     - ``t0 + t1 + t2 + t3``
+     - ``t0 + t1 + t2 + t3``
+   * - ``y1``
+     - ``t0 - j t1 - t2 + j t3``
+     - ``t0 + j t1 - t2 - j t3``
+   * - ``y2``
+     - ``t0 - t1 + t2 - t3``
+     - ``t0 - t1 + t2 - t3``
+   * - ``y3``
+     - ``t0 + j t1 - t2 - j t3``
+     - ``t0 - j t1 - t2 + j t3``
+
+The FFT is a decimation in frequency with natural-order input in a capture
+half. Its passes ``s`` = 0 to 5 act on digits 5, 4, 3, 2, 1, 0. The twiddles
+of pass ``s-1``'s outputs are applied at the inputs of pass ``s``, so for
+``s`` of 1 or more the input at ``p`` has ``e = k * j * 4^(s-1)``, where
+``k`` is digit ``6-s`` of ``p`` and ``j = p mod 4^(6-s)``. Pass 0 has
+``e = 0``. The spectrum bin ``n`` ends at position ``digitrev(n)``, the base-4
+digit reversal of the 12-bit index.
+
+The IFFT is a decimation in time with digit-reversed input in the scratch,
+which is exactly the layout that the correlator writes. Its passes ``s`` = 0
+to 5 act on digits 0 to 5, with ``e = m * j * 4^(5-s)``, where ``m`` is digit
+``s`` of ``p`` and ``j = p mod 4^s``. Delay ``t`` ends at position ``t``.
+
+Twiddles and multiply
+~~~~~~~~~~~~~~~~~~~~~
+
+``W(e)`` for the FFT is ``C(e) - j S(e)`` and for the IFFT ``C(e) + j S(e)``,
+in units of 1/16384. The table holds ``c[i] = floor(16384 cos(2 pi i / 4096)
++ 0.5)`` and ``s[i] = floor(16384 sin(2 pi i / 4096) + 0.5)`` for ``i`` = 0
+to 512, and ``C`` and ``S`` follow from it by symmetry, with ``e mod 4096``
+split into octant and offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``e`` in
+     - ``C(e)``
+     - ``S(e)``
+   * - [0, 512]
+     - ``c[e]``
+     - ``s[e]``
+   * - (512, 1024]
+     - ``s[1024-e]``
+     - ``c[1024-e]``
+   * - (1024, 2048)
+     - ``-C(2048-e)``
+     - ``S(2048-e)``
+   * - [2048, 4096)
+     - ``C(e-2048)`` negated
+     - ``S(e-2048)`` negated
+
+The twiddle multiply is ``t_re = (x_re w_re - x_im w_im + 8192) >>> 14`` and
+``t_im = (x_re w_im + x_im w_re + 8192) >>> 14``. With ``e = 0`` it passes
+``x`` unchanged.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each pass takes ``b``, the bit length of the OR of the magnitudes of every I
+and Q value of its input (so an input of -32768 gives 16), and shifts by
+``S = max(0, b - 12)``. A sum is written as ``sat16((y + r) >>> S)``, with
+``r = 2^(S-1)`` for ``S`` above 0 and 0 otherwise. The bound
+``|y| < 4 sqrt(2) 2^b`` keeps the result in 16 bits but for the rounding of
+an extreme value, which ``sat16`` takes. Each pass ORs the magnitudes of what
+it writes, for the next pass. Capture supplies the OR for the first FFT pass,
+and the correlator for the first IFFT pass. The sum of the shifts of a
+transform is its exponent ``E``.
+
+Reference sequence and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference occupies the even bins. Resource element ``i`` (0 to 2047) is
+bin ``2i`` and carries
+``r(i) = (1 - 2c(2i)) / sqrt(2) + j (1 - 2c(2i+1)) / sqrt(2)``. The sequence
+``c(n)`` is the length-31 Gold sequence of 3GPP TS 38.211, clause 5.2.1
+(pseudo-random sequence generation), with ``Nc = 1600``. It is initialized
+as for the CSI reference signal of clause 7.4.1.5.2, by
+``c_init = (2^10 (14 n_s + l + 1)(2 n_ID + 1) + n_ID) mod 2^31``, with the
+slot number ``n_s``, the symbol index ``l`` and the sequence identity
+``n_ID`` of register ``SEQUENCE``.
+
+With ``a = 1 - 2c(2i)`` and ``b = 1 - 2c(2i+1)``, the correlator forms the
+estimate for bin ``n = 2i`` under hypothesis ``h`` (-1, 0 or +1) as
+
+``H_re = sat16((a X_re + b X_im) >>> 1)``,
+``H_im = sat16((a X_im - b X_re) >>> 1)``,
+
+where ``X`` is FFT bin ``(n + h) mod 4096`` of the antenna. A hypothesis pass
+writes ``H`` to scratch position ``digitrev(n)`` for every even ``n``. The
+odd bins are zero, and their words (word address bit 8 set) are not written.
+The first IFFT pass reads them as zero instead.
+
+Delay profile and first path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because only even bins are occupied, the delay profile repeats every 2048
+samples, and the detector reads delays 0 to 2047 only, as
+``P(t) = re^2 + im^2`` (32 bits, unsigned). The peak is the lowest ``t`` with
+the largest ``P``. With the window ``W`` and threshold ``T`` of register
+``DETECT``, and indices taken modulo 2048:
+
+1. The first path is the first ``t`` in ``peak - W`` to ``peak`` with
+   ``256 P(t) >= T P(peak)``.
+2. While ``t`` is not the peak and ``P(t+1) > P(t)``, ``t`` advances by one.
+3. With ``d = 2 P(t) - P(t-1) - P(t+1)``, the fraction is
+   ``trunc(32 (P(t+1) - P(t-1)) / d)`` clamped to [-32, 32], or 0 where ``d``
+   is not positive.
+
+The delay in 1/64 of a sample is ``64 t' + fraction``, with ``t' = t`` below
+1024 and ``t - 2048`` otherwise.
+
+Hypothesis decision
+~~~~~~~~~~~~~~~~~~~
+
+For each antenna ``a`` and hypothesis ``h`` the score is
+``(P(peak) >> 8) << (2 E)``, with ``E`` the exponent of that IFFT, saturated
+at ``2^64 - 1``. The two antennas' scores are added. The winning hypothesis
+has the largest sum, and a tie is taken in the order 0, -1, +1. The delay is
+that of the antenna with the larger score at the winning hypothesis, or of
+antenna 0 on a tie.
+
+Channel estimate and phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the decision, one phase pass per antenna correlates again at the
+winning shift and writes every ``H`` into the estimate buffer. Where the
+stored estimate is valid and was taken exactly one symbol earlier, the pass
+also accumulates
+``A = sum (Hc >>> 6) * conj(Hp >>> 6)`` over the 2048 elements, with ``Hc``
+the new and ``Hp`` the stored value. One symbol earlier means the previous
+index in the same slot, or index 13 of the previous slot for index 0.
+
+The two antennas' sums are added, and the detector takes their angle by a
+vectoring CORDIC in 1/65536 of a turn:
+
+1. Both parts are shifted right arithmetically by
+   ``max(0, bitlength(max(|re|, |im|)) - 20)``.
+2. Where ``re`` is negative, both parts are negated and the angle starts at
+   32768, otherwise at 0.
+3. For ``i`` = 0 to 15, where ``im >= 0``: ``re += im >>> i``,
+   ``im -= re_old >>> i``, ``z += A[i]``; otherwise ``re -= im >>> i``,
+   ``im += re_old >>> i``, ``z -= A[i]``, with
+   ``A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)``.
+4. The phase ``phi`` is ``z`` in 16 bits.
+
+The frequency error in 1/65536 of a subcarrier, for winning hypothesis ``h``
+and prefix length ``L`` of the current symbol, is ``65536 h + delta`` with
+``delta = trunc(phi' 4096 / (4096 + L))`` and
+``phi' = phi - 16 h L`` wrapped to 16 bits. The term ``16 h L`` removes the
+rotation that a whole-bin offset gives over the prefix. Without a phase pair
+``delta`` is 0.
+
+Loop filters and timing word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing state ``TA`` and the frequency state ``FO`` are 24-bit signed
+values that saturate. After the slot's last reference symbol the sequencer
+updates ``TA += delay >>> G_t`` and ``FO += error >>> G_f``, with the delay
+and the frequency error of the slot's last processed reference symbol, the
+latest phase pair of the slot, and the gains of register ``LOOP``. A slot in
+which no symbol was processed updates nothing.
+
+.. list-table:: Timing word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - ``TA``, timing state in 1/64 sample
+   * - 47:24
+     - ``FO``, frequency state in 1/65536 subcarrier
+   * - 55:48
+     - slot number of the slot that the word is for (``n+1``)
+   * - 57:56
+     - winning hypothesis (00 for 0, 01 for +1, 11 for -1)
+   * - 58
+     - a reference symbol was processed in slot ``n``
+   * - 59
+     - a phase pair was measured in slot ``n``
+   * - 60
+     - core clock in use (0 ``clk_hi``, 1 ``clk_lo``)
+   * - 63:61
+     - zero
+
+Processing schedule
+-------------------
+
+While capture fills one half, the engine works on the other. For each kept
+reference symbol the sequencer runs, in order:
+
+1. The FFT of antenna 0 and then antenna 1. Each pass reads one of the
+   antenna's capture half and the scratch and writes the other, and the sixth
+   pass ends in the capture half.
+2. For antenna 0 and then 1, and for hypotheses -1, 0 and +1: a hypothesis
+   pass of the correlator into the scratch, the IFFT in place on the scratch,
+   and a detection.
+3. The hypothesis decision.
+4. A phase pass for each antenna at the winning shift, and the phase angle.
+5. Release of the half to capture.
+
+After the symbol with the highest index set in ``REFERENCE``, or once capture
+has skipped it, the sequencer runs both loop filters and presents the timing
+word for slot ``n+1``.
+
+.. list-table:: Cycles at each setting
+   :header-rows: 1
+
+   * - Step
+     - 2 units
+     - 3 units
+     - 1 unit
+   * - two FFTs
+     - 6,300
+     - 4,300
+     - 12,500
+   * - six correlations, IFFTs and detections
+     - 25,800
+     - 25,800
+     - 44,300
+   * - two phase passes and decisions
+     - 2,100
+     - 2,100
+     - 2,100
+   * - one reference symbol
+     - 34,200 (limit 40,000)
+     - 32,200
+     - 58,900
+   * - slot ``n`` last sample to timing word
+     - 34,300 (limit 48,000)
+     - 32,300
+     - 59,000 (limit 80,000)
+
+A hypothesis pass reads one capture word and writes one scratch word a
+cycle. Output word ``W`` holds bins ``k0 + 1024m`` in lane ``m``, with
+``k0 = digitrev5(W)``, and needs input word ``digitrev5((k0 + h) mod 1024)``
+with its lanes rotated by the carry of ``k0 + h``. Only the 512 words with an
+even ``k0`` carry resource elements, so a pass takes 512 cycles. The phase
+pass takes two cycles a word, one reading the capture word and one reading
+the estimate word, because both would otherwise need the same lane. A
+detection takes 512 cycles for the peak, up to ``W + 4`` for the first path
+and about 40 for the fraction.
+
+Capture decides at the first sample after a reference symbol's prefix. If
+neither half is free then, the whole symbol is skipped and counted in
+``STATUS``. At 1 unit a symbol takes longer than a symbol period, so
+alternate reference symbols of a burst are skipped. Each kept symbol carries
+its slot number and symbol index.
+
+Butterfly pipeline
+~~~~~~~~~~~~~~~~~~
+
+A block is four words (four banks) that feed four butterflies. In the FFT,
+reads and writes go to different buffers, so a block can be read every
+``4 / BUTTERFLY_UNITS`` cycles and each pass takes ``1024 / BUTTERFLY_UNITS``
+cycles plus the pipeline. The IFFT runs in place on the scratch, so reads and
+writes alternate by cycle. A block is written back ``L`` cycles after its
+read edge, at the addresses that it was read from. A word is written only
+once all four butterflies of its block are done, because the macro has no
+write mask.
+
+At 2 units, in cycles after the read edge ``R`` of a block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - ``R+1``
+     - read data registered after the buffer select, at the channel mouth
+   * - ``R+2``
+     - lane transport and bank permute; the first butterfly pair enters the
+       units
+   * - ``R+3``
+     - the second pair enters the units
+   * - ``R+4`` to ``R+6``
+     - twiddle multiply of the second pair (three stages)
+   * - ``R+7``, ``R+8``
+     - radix-4 adders
+   * - ``R+9``
+     - block-floating-point shift and rounding
+   * - ``R+10``
+     - write permute into the registers at the macro pins
+   * - ``R+11``
+     - write edge of the whole block
+
+``L`` is 11, which is odd, so a write never meets a read. At 3 units the
+IFFT is limited by the scratch banks to two butterflies a cycle and keeps the
+2-unit schedule, with one unit idle during the IFFT.
+
+At 1 unit the four butterflies of a block enter the one unit at ``R+2`` to
+``R+5``. With the 2-unit pipeline the last would be written at ``R+13``.
+Blocks are read every four cycles, so ``L`` must also avoid multiples of 4,
+and the last butterfly may spend at most six cycles from entry to write. The
+1-unit build therefore uses two multiply stages and one adder stage, a shape
+that the unit takes from its parameters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - 1-unit stage
+   * - ``R+5``
+     - the fourth butterfly enters the unit
+   * - ``R+6``, ``R+7``
+     - twiddle multiply (two stages)
+   * - ``R+8``
+     - radix-4 adders (one stage)
+   * - ``R+9``
+     - block-floating-point shift and rounding
+   * - ``R+10``
+     - write permute into the registers at the macro pins
+   * - ``R+11``
+     - write edge
+
+``L`` is then 11 at every setting. An assertion in ``u_fft`` checks on every
+block that it is written back within 12 cycles of its read edge, and one in
+``u_buffers`` that no macro is read and written in one cycle.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk_hi``
+     - ``clk_hi``
+     - 678 ps
+     - core in mode A
+   * - ``clk_lo``
+     - ``clk_lo``
+     - 1356 ps
+     - core in mode B, the PLL divided by 2
+   * - ``dfe_clk``
+     - ``dfe_clk``
+     - 8.138 ns
+     - capture FIFO write side, asynchronous
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 20 ns
+     - ring node, asynchronous
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every domain in shift
+
+``u_core_clock`` is the core root. Each source has an enable register,
+synchronized by two rising-edge flops on its own clock. A source is enabled
+only while the select asks for it and the other source's enable is off, and
+each source passes an instantiated clock gate whose latch changes the enable
+only while the source is low. The two gated clocks are ORed, and
+``scan_mode`` selects ``scan_clk`` after that. No register of the mux uses a
+falling edge, so every path among its registers is a full cycle of its own
+clock. The mux's own registers are reset asynchronously by ``core_reset_n``
+to the ``clk_hi`` setting, so a core reset selects ``clk_hi`` at once. A
+runt pulse can reach the core root while the reset switches away from
+``clk_lo``, and every core register is held in reset then.
+``u_dfe_clock`` and ``u_ring_clock`` only select ``scan_clk`` under
+``scan_mode``.
+
+The select is bit ``clock_select`` of register ``CONTROL``. The sequencer
+passes it to the mux only in the cycle after a slot strobe, holds
+``timing_valid`` low from then until eight cycles of the new clock have
+passed, and ignores ``slot_strobe`` and ``timing_ready`` in that gap. A
+switch clears the valid bits of both stored estimates. The frame timer and
+the timing-word receiver change their own clock at the same slot boundary,
+as the interface document states.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_enable``
+     - Core clock
+     - Held by case analysis
+   * - ``mode_a``
+     - 0
+     - 0
+     - ``clk_hi``
+     - the ``clk_lo`` gate's enable register at 0
+   * - ``mode_b``
+     - 0
+     - 0
+     - ``clk_lo``
+     - the ``clk_hi`` gate's enable register at 0
+   * - ``shift``
+     - 1
+     - timed on ``scan_clk``
+     - ``scan_clk``
+     - ``scan_mode`` at 1, both gate enable registers at 0
+
+Case analysis holds a disabled gate's enable at 0 and never an enabled one at
+1, because the timer passes no edge through a clock gate whose enable is held
+at 1. The shift constraints still declare ``clk_hi`` and ``clk_lo``, which
+clock the mux's own registers.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - capture pointers
+     - dfe, core
+     - core, dfe
+     - Gray pointer into a synchronizer
+   * - capture words
+     - dfe FIFO storage
+     - core read register
+     - held stable by the FIFO
+   * - FIFO reset handshake
+     - dfe, core
+     - core, dfe
+     - level into a synchronizer
+   * - ring request and acknowledge
+     - ring, core
+     - core, ring
+     - toggle into a synchronizer
+   * - ring address, data and response
+     - ring and core holding registers
+     - core, ring
+     - held stable by the handshake
+   * - ring reset and core reset indications
+     - ring, core
+     - core, ring
+     - level into a synchronizer
+   * - clock select
+     - core
+     - ``clk_hi``, ``clk_lo``
+     - synchronizer
+   * - mux enables
+     - ``clk_hi``, ``clk_lo``
+     - ``clk_lo``, ``clk_hi``
+     - synchronizer
+   * - resets
+     - ports
+     - reset synchronizers
+     - reset
+
+Every crossing is bounded by ``set_max_delay 600 -ignore_clock_latency`` with
+``set_false_path -hold`` on its named pins, in every mode. No clock group is
+declared, because a group would override the bounds.
+
+Capture
+-------
+
+The FIFO holds 16 entries of a 64-bit sample word and its symbol-start flag,
+written on every ``dfe_clk`` edge with ``sample_valid`` high. Its pointers
+cross as Gray codes. It never fills, because the core reads an entry a cycle
+and samples arrive every 12 core cycles.
+
+The core side numbers symbols. A symbol whose start lies within 144 samples
+before or after a slot strobe is symbol 0 of the new slot. The strobe is
+remembered for 144 samples, and a symbol that started up to 144 samples
+before it is renumbered. Every other symbol takes the next index, which
+stays at 13 after 13. The index is settled before the prefix ends, because
+no prefix is shorter than 288 samples.
+
+The prefix length of each symbol index comes from the ``PREFIX`` registers
+(symbol 0 of each slot in mode A has 352 samples, symbols 0 and 7 in mode B
+have 320, and the others 288). At the first sample after the prefix of a
+symbol whose index is set in ``REFERENCE``, with ``enable`` set, capture takes
+a half that the engine does not hold. If there is none, the symbol is skipped
+and counted. A kept symbol's 4096 samples are packed four to a word and
+written to both antennas' macros of the half, and the magnitude OR of each
+antenna is kept for the first FFT pass. When the last word is written, the
+half passes to the sequencer with its slot number, symbol index and ORs. The
+sequencer hands it back when the symbol is done.
+
+Resets
+------
+
+Each domain has its own port (``core_reset_n``, ``dfe_reset_n``,
+``ring_reset_n``), asserted asynchronously and released through
+``tae_reset_sync`` on that domain's clock. The minimum pulse is three cycles
+of the domain's slowest clock (4.07 ns for the core, 24.4 ns for dfe, 60 ns
+for the ring). Every register other than the clock mux's own and the reset
+synchronizers resets synchronously, and the synchronized reset reaches each
+unit through one local pipeline register. Under ``scan_mode`` the
+synchronized resets are held released.
+
+A reset of one domain creates or loses no transfer in another, and no port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Other domains
+   * - core
+     - Registers, counters, loop states and both estimate valid bits cleared;
+       ``clock_select`` at ``clk_hi``; ``timing_valid`` low
+     - The ring node answers requests with an error status until the core
+       is out of reset; the capture FIFO restarts on both sides
+   * - dfe
+     - FIFO write side cleared
+     - The core side of the FIFO restarts with it; a symbol in capture is
+       abandoned and its half freed
+   * - ring
+     - Ring node cleared; ``ring_out`` idle
+     - The core starts no access while the ring is in reset; configuration
+       is kept
+
+Capture FIFO reset
+~~~~~~~~~~~~~~~~~~
+
+Each side X of the FIFO keeps a request ``req_X`` to the other side and an
+in-reset flag ``hold_X``, which it sends back as acknowledge. ``req_X`` is
+set while X's domain reset is asserted, and cleared after the release once the
+synchronized ``hold`` of the other side is seen high. ``hold_X`` is the OR of
+X's domain reset, ``req_X`` and the synchronized ``req`` of the other side,
+and holds X's side of the FIFO in reset. The side that was reset releases
+first and the other follows, so a pulse of any length restarts both pointers
+once, and a reset of both sides at power-up releases both.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring node holds a request's command, address and data and flips its
+request toggle. ``u_registers`` sees the synchronized toggle differ from its
+acknowledge toggle, performs the access, holds the status and read data, and
+flips the acknowledge toggle. The ring node sees the synchronized
+acknowledge equal to its request and sends the response.
+
+A core reset sets a core-reset indication to the ring node and holds it until
+the ring node has acknowledged it. The ring node answers any pending request
+and any new one with an error status while the indication is seen, and
+ignores the acknowledge edge that may follow. On release the core loads its
+acknowledge toggle with the synchronized request toggle, so no stale request
+is performed.
+
+A ring reset sets the ring node's request toggle to 0, and the synchronized
+ring reset holds ``u_registers`` idle, copying the request toggle into its
+acknowledge toggle. After the release the ring node sends a new request only
+once the synchronized acknowledge equals its toggle, so no request is
+performed that was not sent.
+
+Floorplan
+---------
+
+The macros take 24 x 16.72 x 84 um, or 33,710 um2. With about 10,700 um2 of
+cells after synthesis, 66% utilization gives a core of 67,280 um2, or about
+318 x 212 um at 1.5:1. The outline is fixed at the first full pass from the
+synthesized area.
+
+The macros stand upright (16.72 x 84 um, pins on one long edge on M4) in two
+tiers of twelve, along the north and south edges. They are paired face to
+face around an 11 um pin channel, and pairs abut back to back. Each tier has
+a gap of about 10 um at its centre. The north tier holds lane 0 and estimate
+0 west of its gap and estimate 1 and lane 1 east of it. The south tier holds
+lane 2 and estimate 2, then lane 3 and estimate 3, in the same way. Each
+channel holds its macros' pin-side registers. The buffer select and read
+register of each lane sit at the channel mouths, and the SRAM clock pins lie
+on the channel side.
+
+The band between the tiers, about 44 um high, holds the transform,
+butterflies, twiddles, correlator and detector at its centre. Capture sits in
+the west column beside the sample pins, and the sequencer in the east column
+beside the timing word. The ring pins enter through the north gap to the ring
+node at the band's north edge. The clock, reset and scan pins sit in the
+south gap, and ``u_core_clock`` sits directly above them at the band's south
+edge, so the tree root is at the centre of the core.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - core insertion
+     - port wire and mux at most 110 ps, tree at most 270 ps
+     - 380 ps
+   * - read path
+     - 218 ps access derated 10%, lane select, mouth register setup, 20 ps
+       uncertainty, 5% derate on the rest
+     - at most about 553 ps of 678
+   * - timing-word output
+     - 678 - 270 output delay - 20 uncertainty = 388 ps after the port edge;
+       the output registers sit at the east pins and are clocked early
+     - clock at the output registers about 290 ps
+   * - crossings
+     - path of at most about 300 um against 600 ps
+     - 600 ps
+
+The mux chain alone is over 150 ps in RVT at the slow corner, so the mux and
+the tree use LVT or SLVT cells.
+
+Scan and test
+-------------
+
+Every register except the clock mux's own and the reset synchronizers is a
+scan flop. Sixteen chains, each inside one domain, are stitched by location
+after global placement. Core chains start and end near the south pins, and
+the ring and dfe chains at their own units. No chain ends on a
+synchronizer's first stage. In the RTL the scan ports are present,
+``scan_in`` is unused and ``scan_out`` is tied low.
