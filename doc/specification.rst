@@ -726,9 +726,16 @@ acknowledge equal to its request and sends the response.
 A core reset sets a core-reset indication to the ring node and holds it until
 the ring node has acknowledged it. The ring node answers any pending request
 and any new one with an error status while the indication is seen, and
-ignores the acknowledge edge that may follow. On release the core loads its
-acknowledge toggle with the synchronized request toggle, so no stale request
-is performed.
+ignores the acknowledge edge that may follow. From the reset until the ring
+node has acknowledged the indication, the core copies the synchronized
+request toggle into its acknowledge toggle and performs nothing. A core
+reset shorter than a ``ring_clk`` cycle therefore still ends with no stale
+request performed and none answered twice.
+
+A reference symbol that a ``dfe`` reset abandons while capture fills it is
+counted as skipped, its half is freed, and capture reports the decision again
+with the symbol not kept, so that the slot's word is formed as for a skipped
+symbol.
 
 A ring reset sets the ring node's request toggle to 0, and the synchronized
 ring reset holds ``u_registers`` idle, copying the request toggle into its
