@@ -1,0 +1,106 @@
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_256x128
+set macro_lef $lef_dir/$macro_master.lef
+
+# liberty by corner
+proc corner_libs {corner} {
+  global lib_dir macro_master
+  set libs {}
+  foreach vt {R L SL} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  # the macro's view is in ns and pF, so it must not be the first library read
+  lappend libs $lib_dir/$macro_master.lib
+  return $libs
+}
+set slow_libs [corner_libs SS]
+
+# cells barred everywhere
+# The flops without a scan twin are barred so that every register maps to DFFHQN, which the scan
+# swap replaces by the SDFH of the same drive. DFFASRHQNx1 stays for the reset synchronizers.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFLQN*_ASAP7*
+  SDF*_ASAP7* ICG*_ASAP7*
+}
+set slvt_share_limit 0.32
+
+# runs
+set threads 8
+
+# synthesis
+set clock_cell_instances {u_core_clock.* u_dfe_clock.* u_ring_clock.*}
+
+# scan
+set scan_exempt_patterns {u_core_clock.* u_dfe_clock.* u_ring_clock.* u_*_reset_sync.*}
+
+# floorplan
+set target_utilization 0.66
+set aspect_ratio 1.5
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_width 16.720
+set macro_height 84.000
+set pin_channel 11.0
+set tier_gap 10.0
+set macro_halo 1.0
+set core_margin 2.160
+set edge_pin_pitch 0.576
+set gap_pin_pitch 0.192
+
+# pin order along each edge, south to north on west and east, west to east on north and south
+proc bus {name msb lsb} {
+  set bits {}
+  for {set i $lsb} {$i <= $msb} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set pin_order [dict create \
+  west  [list M4 [concat [bus sample_data 63 0] sample_valid sample_symbol_start]] \
+  east  [list M4 [concat slot_strobe timing_ready timing_valid [bus timing_word 63 0]]] \
+  north [list M5 [bus ring_in 47 0] M7 [bus ring_out 47 0]] \
+  south [list M5 [concat [bus scan_in 15 0] scan_enable scan_mode dfe_reset_n dfe_clk \
+    clk_hi clk_lo scan_clk core_reset_n ring_clk ring_reset_n [bus scan_out 15 0]]]]
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap5_width 0.120
+set strap5_pitch 5.400
+set strap6_width 0.288
+set strap6_pitch 5.400
+set strap8_width 1.600
+set strap8_pitch 21.600
+set strap8_offset 2.749
+set strap9_width 1.600
+set strap9_pitch 21.600
+set macro_strap5_pitch 2.160
+set macro_grid_halo 0.3
+set via6_cut_pitch 0.078
+set via8_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+# Signals stay off M1, which holds the cell pins, and off M8 and M9, which hold the grid.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.72
+set place_seed 7
+set setup_margin 0.0
