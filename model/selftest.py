@@ -17,6 +17,7 @@ GOLD_KNOWN_INIT = 0x1234567
 GOLD_KNOWN_BITS = 0xE509AF5A2961CA60
 
 FFT_MAX_ERROR = 16
+FFT_RMS_ERROR = 2
 ROUND_TRIP_MAX_ERROR = 160
 ROUND_TRIP_RMS_ERROR = 8
 ANGLE_ERROR = 4
@@ -47,18 +48,24 @@ def check_twiddles():
 
 
 def check_fft():
+    # a twiddle exponent off by one in any pass doubles the rms error
     order = transform.digit_reverse(np.arange(4096))
     worst = 0.0
+    worst_rms = 0.0
     for seed, amplitude in FFT_INPUTS:
         re, im = random_input(seed, amplitude)
         result = transform.fft(re, im)
         scale = 2.0 ** result.exponent
         natural = (result.re + 1j * result.im)[order] * scale
-        error = np.max(np.abs(natural - np.fft.fft(re + 1j * im))) / scale
-        worst = max(worst, error)
-        if error > FFT_MAX_ERROR:
-            return False, f"input {seed} (amplitude {amplitude}): error {error:.2f} LSB above {FFT_MAX_ERROR}"
-    return True, f"{len(FFT_INPUTS)} random inputs, worst error {worst:.2f} LSB of 2^E, limit {FFT_MAX_ERROR}"
+        error = np.abs(natural - np.fft.fft(re + 1j * im)) / scale
+        peak = float(np.max(error))
+        rms = float(np.sqrt(np.mean(error ** 2)))
+        worst = max(worst, peak)
+        worst_rms = max(worst_rms, rms)
+        if peak > FFT_MAX_ERROR or rms > FFT_RMS_ERROR:
+            return False, f"input {seed} (amplitude {amplitude}): error {peak:.2f} LSB, rms {rms:.2f} LSB"
+    return True, (f"{len(FFT_INPUTS)} random inputs, worst {worst:.2f} LSB of 2^E (limit {FFT_MAX_ERROR}), "
+                  f"rms {worst_rms:.2f} LSB (limit {FFT_RMS_ERROR})")
 
 
 def check_round_trip():
