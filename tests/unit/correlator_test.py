@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Unit test of tae_correlator: vectors from the reference model, then the testbench in the
-simulator named by SIM and in Verilator."""
+project's simulator and in Verilator."""
 
 import argparse
 import os
@@ -30,18 +30,28 @@ def write_words(path, words, bits):
             handle.write(f"{int(word) & ((1 << bits) - 1):0{digits}x}\n")
 
 
-def run_bench(top, sources, folder, plusargs):
-    # SIM comes from the project's tool settings and names the simulator with its options
-    simulator = os.environ.get("SIM", "")
-    if not simulator:
-        print("SIM is not set", file=sys.stderr)
-        return 1
+def simulator_command(source_list, top, seed):
+    # the simulate function of the tool include names the simulator and its options
+    command = ["make", "--no-print-directory", "-s", "-f", str(ROOT / "tools" / "tools.mk"), "--eval",
+               "unit-simulate: ; @echo $(call simulate,$(LIST),$(TOP),$(SEED))", "unit-simulate",
+               f"LIST={source_list}", f"TOP={top}", f"SEED={seed}"]
+    if os.environ.get("SIM"):
+        command.append(f"SIM={os.environ['SIM']}")
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode or not result.stdout.strip():
+        raise RuntimeError(f"no simulate command from tools/tools.mk: {result.stderr.strip()}")
+    return shlex.split(result.stdout.strip())
+
+
+def run_bench(top, sources, folder, plusargs, seed=1):
     sources = [str(path) for path in sources]
     plusargs = [f"+vectors={folder}"] + plusargs
+    source_list = folder / "sources.f"
+    source_list.write_text("\n".join(sources + plusargs) + "\n")
     verilator = os.environ.get("VERILATOR", "verilator")
     build = folder / "verilator"
     runs = [
-        ("simulator", [shlex.split(simulator) + sources + plusargs]),
+        ("simulator", [simulator_command(source_list, top, seed)]),
         ("verilator", [[verilator, "--binary", "--timing", "--assert", "-j", "4", "--top-module", top,
                         "-Mdir", str(build), "-o", top] + sources,
                        [str(build / top)] + plusargs]),
