@@ -86,10 +86,13 @@ set strap5_pitch 5.400
 set strap6_width 0.288
 set strap6_pitch 5.400
 set strap8_width 1.600
+set strap8_spacing 3.800
 set strap8_pitch 21.600
 set strap8_offset 2.749
 set strap9_width 1.600
+set strap9_spacing 3.800
 set strap9_pitch 21.600
+set strap9_offset 2.749
 set macro_strap5_pitch 2.160
 set macro_grid_halo 0.3
 set via6_cut_pitch 0.078
