@@ -303,10 +303,10 @@ Hypothesis decision
 
 For each antenna ``a`` and hypothesis ``h`` the score is
 ``(P(peak) >> 8) << (2 E)``, with ``E`` the exponent of that IFFT, saturated
-at ``2^64 - 1``. The two antennas' scores are added. The winning hypothesis
-has the largest sum, and a tie is taken in the order 0, -1, +1. The delay is
-that of the antenna with the larger score at the winning hypothesis, or of
-antenna 0 on a tie.
+at ``2^64 - 1``. The two antennas' scores are added in 65 bits, without
+saturation. The winning hypothesis has the largest sum, and a tie is taken in
+the order 0, -1, +1. The delay is that of the antenna with the larger score at
+the winning hypothesis, or of antenna 0 on a tie.
 
 Channel estimate and phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +317,8 @@ stored estimate is valid and was taken exactly one symbol earlier, the pass
 also accumulates
 ``A = sum (Hc >>> 6) * conj(Hp >>> 6)`` over the 2048 elements, with ``Hc``
 the new and ``Hp`` the stored value. One symbol earlier means the previous
-index in the same slot, or index 13 of the previous slot for index 0.
+index in the same slot, or index 13 of the previous slot for index 0, where
+the previous slot's number is the one that advances to the current one.
 
 The two antennas' sums are added, and the detector takes their angle by a
 vectoring CORDIC in 1/65536 of a turn:
@@ -330,14 +331,14 @@ vectoring CORDIC in 1/65536 of a turn:
    ``im -= re_old >>> i``, ``z += A[i]``; otherwise ``re -= im >>> i``,
    ``im += re_old >>> i``, ``z -= A[i]``, with
    ``A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)``.
-4. The phase ``phi`` is ``z`` in 16 bits.
+4. The phase ``phi`` is ``z`` in 16 bits, taken as a signed value.
 
 The frequency error in 1/65536 of a subcarrier, for winning hypothesis ``h``
 and prefix length ``L`` of the current symbol, is ``65536 h + delta`` with
 ``delta = trunc(phi' 4096 / (4096 + L))`` and
-``phi' = phi - 16 h L`` wrapped to 16 bits. The term ``16 h L`` removes the
-rotation that a whole-bin offset gives over the prefix. Without a phase pair
-``delta`` is 0.
+``phi' = phi - 16 h L`` wrapped to a signed 16-bit value. The term
+``16 h L`` removes the rotation that a whole-bin offset gives over the prefix.
+Without a phase pair ``delta`` is 0.
 
 Loop filters and timing word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,9 +346,11 @@ Loop filters and timing word
 The timing state ``TA`` and the frequency state ``FO`` are 24-bit signed
 values that saturate. After the slot's last reference symbol the sequencer
 updates ``TA += delay >>> G_t`` and ``FO += error >>> G_f``, with the delay
-and the frequency error of the slot's last processed reference symbol, the
-latest phase pair of the slot, and the gains of register ``LOOP``. A slot in
-which no symbol was processed updates nothing.
+of the slot's last processed reference symbol, the gains of register
+``LOOP``, and the frequency error of the latest symbol of the slot that had a
+phase pair, or of the last processed symbol where none had one. A slot in
+which no symbol was processed updates nothing, and its word carries
+hypothesis 00.
 
 .. list-table:: Timing word
    :header-rows: 1
@@ -389,7 +392,8 @@ reference symbol the sequencer runs, in order:
 
 After the symbol with the highest index set in ``REFERENCE``, or once capture
 has skipped it, the sequencer runs both loop filters and presents the timing
-word for slot ``n+1``.
+word for slot ``n+1``. A skip of that symbol is acted on once every symbol
+kept before it is done.
 
 .. list-table:: Cycles at each setting
    :header-rows: 1
@@ -431,8 +435,9 @@ and about 40 for the fraction.
 
 Capture decides at the first sample after a reference symbol's prefix. If
 neither half is free then, the whole symbol is skipped and counted in
-``STATUS``. At 1 unit a symbol takes longer than a symbol period, so
-alternate reference symbols of a burst are skipped. Each kept symbol carries
+``STATUS``. At 1 unit a symbol takes longer than a symbol period, and a
+kept symbol waits for the engine while the one before it is processed, so
+every third reference symbol of a burst is skipped. Each kept symbol carries
 its slot number and symbol index.
 
 Butterfly pipeline
@@ -660,12 +665,13 @@ The prefix length of each symbol index comes from the ``PREFIX`` registers
 (symbol 0 of each slot in mode A has 352 samples, symbols 0 and 7 in mode B
 have 320, and the others 288). At the first sample after the prefix of a
 symbol whose index is set in ``REFERENCE``, with ``enable`` set, capture takes
-a half that the engine does not hold. If there is none, the symbol is skipped
-and counted. A kept symbol's 4096 samples are packed four to a word and
-written to both antennas' macros of the half, and the magnitude OR of each
-antenna is kept for the first FFT pass. When the last word is written, the
-half passes to the sequencer with its slot number, symbol index and ORs. The
-sequencer hands it back when the symbol is done.
+a half that the engine does not hold, half 0 where both are free. If there
+is none, the symbol is skipped and counted. A symbol carries the slot number
+that is current when it is numbered. A kept symbol's 4096 samples are packed
+four to a word and written to both antennas' macros of the half, and the
+magnitude OR of each antenna is kept for the first FFT pass. When the last
+word is written, the half passes to the sequencer with its slot number, symbol
+index and ORs. The sequencer hands it back when the symbol is done.
 
 Resets
 ------
