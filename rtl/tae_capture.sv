@@ -82,6 +82,7 @@ module tae_capture (
   logic             symbol_active;
   logic [12:0]      sample_index;
   logic [3:0]       current_index;
+  logic [7:0]       current_slot;
   logic             window_open;
   logic [7:0]       window_count;
   logic             symbol_early;
@@ -280,12 +281,15 @@ module tae_capture (
   always_ff @(posedge clock) begin
     if (reset_local) begin
       current_index <= 4'd13;
+      current_slot <= '0;
     end else if (read_valid && read_start && !hold) begin
+      current_slot <= slot_number;
       if (new_slot)
         current_index <= 4'd0;
       else if (current_index != 4'd13)
         current_index <= current_index + 4'd1;
     end else if (slot_start_delayed && symbol_early) begin
+      current_slot <= slot_number;
       current_index <= 4'd0;
     end
   end
@@ -358,7 +362,7 @@ module tae_capture (
       filling <= 1'b1;
       fill_position <= 12'd1;
       fill_half <= chosen_half;
-      fill_slot <= slot_number;
+      fill_slot <= current_slot;
       fill_index <= current_index;
       fill_final <= last_reference;
     end else if (prefix_valid && filling && prefix_start) begin
@@ -401,7 +405,7 @@ module tae_capture (
       end else if (decide) begin
         decided_kept <= keep;
         decided_last <= last_reference;
-        decided_slot <= slot_number;
+        decided_slot <= current_slot;
         decided_index <= current_index;
         if (!keep)
           skipped_count <= skipped_count + 16'd1;
