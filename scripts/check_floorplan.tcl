@@ -1,0 +1,207 @@
+# openroad -exit scripts/check_floorplan.tcl, with FLOORPLAN_DEF naming the placed DEF
+source flow/settings.tcl
+
+set def_file $::env(FLOORPLAN_DEF)
+if {![file readable $def_file]} {
+  puts "check_floorplan: FAIL cannot read $def_file"
+  exit 1
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+}
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# utilization and aspect
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $macro_master} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {abs($utilization - $target_utilization) > 0.04} {
+  fail [format "utilization %.1f %% is not within 4 points of %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $aspect_ratio) > 0.02} {
+  fail [format "core aspect %.3f is not %.2f" $aspect $aspect_ratio]
+}
+
+# macros
+# South tier macros stand upright (R0, MY), north tier macros upside down (MX, R180). The pins lie
+# on the west edge for R0 and MX and on the east edge for MY and R180, and each pin edge faces
+# the pin edge of its partner across the channel.
+if {[llength $macros] != 24} {
+  fail "[llength $macros] macros of $macro_master, 24 expected"
+}
+set centre_y [expr {[$core yMin] + [$core dy] / 2}]
+set pin_edges {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set north [expr {[$box yMin] > $centre_y}]
+  set allowed [expr {$north ? {MX R180} : {R0 MY}}]
+  if {$orient ni $allowed} {
+    fail "macro $name is $orient, the [expr {$north ? "north" : "south"}] tier allows $allowed"
+    continue
+  }
+  if {abs([um [$box getDX]] - $macro_width) > 0.001 || abs([um [$box getDY]] - $macro_height) > 0.001} {
+    fail "macro $name is not upright"
+    continue
+  }
+  set pins_west [expr {$orient in {R0 MX}}]
+  dict set pin_edges $name [list $north $pins_west [$box xMin] [$box xMax]]
+  if {[regexp {_b([0-3])\.u_macro$|_([0-3])\.u_macro$} $name -> lane other_lane]} {
+    if {$lane eq ""} {
+      set lane $other_lane
+    }
+    if {$north != ($lane < 2)} {
+      fail "macro $name of lane $lane is in the wrong tier"
+    }
+  }
+}
+set channel [expr {round($pin_channel * $dbu)}]
+dict for {name edges} $pin_edges {
+  lassign $edges north pins_west xmin xmax
+  set partner_found 0
+  dict for {other other_edges} $pin_edges {
+    lassign $other_edges other_north other_pins_west other_xmin other_xmax
+    if {$other_north != $north || $other_pins_west == $pins_west} {
+      continue
+    }
+    if {$pins_west && $xmin - $other_xmax == $channel} {
+      set partner_found 1
+    }
+    if {!$pins_west && $other_xmin - $xmax == $channel} {
+      set partner_found 1
+    }
+  }
+  if {!$partner_found} {
+    fail "macro $name has no partner facing its pins across a $pin_channel um channel"
+  }
+}
+
+# keep-outs
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend keep_outs [list "halo of [$inst getName]" \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out what x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      if {[incr intruders] <= 5} {
+        fail "cell [$inst getName] lies in the $what"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells lie in keep-outs"
+}
+
+# pins
+set die [$block getDieArea]
+set placed_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    fail "port $name has [llength $bpins] pins"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                  [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+  dict set placed_pins $name [list $edge [[$box getTechLayer] getName] $x $y]
+}
+set listed {}
+dict for {edge layers} $pin_order {
+  foreach {layer pins} $layers {
+    set last ""
+    foreach pin $pins {
+      lappend listed $pin
+      if {![dict exists $placed_pins $pin]} {
+        fail "port $pin has no pin"
+        continue
+      }
+      lassign [dict get $placed_pins $pin] placed_edge placed_layer x y
+      if {$placed_edge ne $edge || $placed_layer ne $layer} {
+        fail "port $pin is on the $placed_edge edge on $placed_layer, the order puts it $edge on $layer"
+        continue
+      }
+      set along [expr {$edge in {west east} ? $y : $x}]
+      if {$last ne "" && $along <= $last} {
+        fail "port $pin is out of order on the $edge edge"
+      }
+      set last $along
+    }
+  }
+}
+dict for {pin placement} $placed_pins {
+  if {$pin ni $listed} {
+    fail "port $pin is in no edge's pin order"
+  }
+}
+
+# routing layers
+set top_signal 7
+foreach range [list $signal_layers $clock_layers] {
+  if {![regexp {^M([0-9])-M([0-9])$} $range -> low high] || $high > $top_signal} {
+    fail "routing layer range $range reaches above M$top_signal"
+  }
+}
+dict for {pin placement} $placed_pins {
+  set layer [lindex $placement 1]
+  if {![regexp {^M([0-9])$} $layer -> level] || $level > $top_signal} {
+    fail "port $pin is on $layer, above M$top_signal"
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "check_floorplan: FAIL $failure"
+  }
+  exit 1
+}
+puts [format "check_floorplan: pass (utilization %.1f %%, aspect %.3f, %d macros, %d pins)" \
+  [expr {100 * $utilization}] $aspect [llength $macros] [dict size $placed_pins]]
+exit 0
