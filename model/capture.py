@@ -113,3 +113,15 @@ class Capture:
         self.buffer = np.zeros((4, BODY), dtype=np.int64)
         self.buffer[:, 0] = values
         self.fill_position = 1
+
+
+def pack_words(re, im):
+    # word w holds positions 4w to 4w+3, lane m in bits 32m+31:32m with I low
+    words = []
+    for w in range(BODY // 4):
+        value = 0
+        for lane in range(4):
+            p = 4 * w + lane
+            value |= ((int(im[p]) & 0xFFFF) << 16 | (int(re[p]) & 0xFFFF)) << (32 * lane)
+        words.append(value)
+    return words
