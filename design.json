@@ -1,0 +1,50 @@
+{
+  "top": "astoria_tae",
+  "files": [
+    "rtl/tae_sync.sv",
+    "rtl/tae_reset_sync.sv",
+    "rtl/tae_clock_gate.sv",
+    "rtl/tae_test_clock_mux.sv",
+    "rtl/tae_clock_mux.sv",
+    "rtl/tae_sram.sv",
+    "rtl/tae_buffers.sv",
+    "rtl/tae_twiddle_rom.sv",
+    "rtl/tae_butterfly.sv",
+    "rtl/tae_fft.sv",
+    "rtl/tae_correlator.sv",
+    "rtl/tae_detector.sv",
+    "rtl/tae_sequencer.sv",
+    "rtl/tae_capture.sv",
+    "rtl/tae_ring_node.sv",
+    "rtl/tae_registers.sv",
+    "rtl/astoria_tae.sv"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk_hi", "period_ns": 0.678, "target_ns": 0.678},
+    {"port": "clk_lo", "period_ns": 1.356, "target_ns": 1.356},
+    {"port": "dfe_clk", "period_ns": 8.138, "target_ns": 8.138},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_reset_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "dfe_reset_n", "active": "low", "sync": false},
+    {"port": "ring_reset_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tb_astoria_tae",
+    "files": ["tb/tb_astoria_tae_pkg.sv", "tb/tb_ring_agent.sv", "tb/tb_astoria_tae.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tae_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
