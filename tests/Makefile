@@ -1,0 +1,55 @@
+# own simulations: make -f tests/Makefile [clock_mux|reset]
+
+THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
+ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
+PYTHON ?= python3
+SEED ?= 1
+
+-include $(ROOT)/tools/tools.mk
+
+BUILD := $(realpath $(ROOT)/build)/tests
+CELLS := $(BUILD)/kit_cells.v
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json)
+
+CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_test_clock_mux.sv tae_clock_mux.sv)
+RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
+MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+
+TESTS := clock_mux reset
+
+.PHONY: all $(TESTS) check-tools
+
+all:
+	@passed=0; failed=0; \
+	for test in $(TESTS); do \
+	  if $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-tools:
+	$(if $(SIM),,$(error no simulator: SIM is not set))
+	$(if $(value simulate),,$(error no simulate command in tools/tools.mk))
+	$(if $(FLOW_HOME),,$(error FLOW_HOME is not set))
+
+$(CELLS): $(ROOT)/tests/kit_cells.py | check-tools
+	mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/tests/kit_cells.py $@
+
+# $(call run_test,NAME,TOP,SOURCES,PASS_LINE)
+define run_test
+	mkdir -p $(BUILD)/$(1)
+	printf '%s\n' +incdir+$(ROOT)/rtl $(3) $(CELLS) $(ROOT)/tests/$(1)/$(2).sv > $(BUILD)/$(1)/sources.f
+	cd $(BUILD)/$(1) && $(call simulate,$(BUILD)/$(1)/sources.f,$(2),$(SEED)) > $(BUILD)/$(1)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -v -i 'warning' $(BUILD)/$(1)/run.log | tail -n 12; \
+	  test $$status -eq 0 && grep -q -x "$(4)" $(BUILD)/$(1)/run.log && ! grep -q -E "FAIL|ERROR" $(BUILD)/$(1)/run.log \
+	    || { echo "$(1): FAILED (exit $$status, log $(BUILD)/$(1)/run.log)"; exit 1; }
+	@echo "$(1): passed"
+endef
+
+clock_mux: check-tools $(CELLS)
+	$(call run_test,clock_mux,tb_clock_mux,$(CLOCK_MUX_SOURCES),CLOCK MUX PASS)
+
+reset: check-tools $(CELLS)
+	$(call run_test,reset,tb_reset,$(RESET_SOURCES) $(MACRO_MODELS),RESET PASS)
