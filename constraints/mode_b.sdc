@@ -1,0 +1,12 @@
+source constraints/clocks_functional.tcl
+source constraints/uncertainty_mode_b.tcl
+source constraints/case_mode_b.tcl
+source constraints/ports_drive.tcl
+source constraints/derates.tcl
+source constraints/ports_west.tcl
+source constraints/ports_east_mode_b.tcl
+source constraints/ports_north.tcl
+source constraints/ports_south.tcl
+source constraints/crossings_dfe.tcl
+source constraints/crossings_ring.tcl
+source constraints/crossings_clk_hi.tcl

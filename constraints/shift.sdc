@@ -1,0 +1,9 @@
+source constraints/clocks_shift.tcl
+source constraints/uncertainty_shift.tcl
+source constraints/case_shift.tcl
+source constraints/ports_drive.tcl
+source constraints/derates.tcl
+source constraints/ports_shift.tcl
+source constraints/ports_south.tcl
+source constraints/crossings_clk_hi.tcl
+source constraints/crossings_clk_lo.tcl
