@@ -1,0 +1,103 @@
+include = "signoff/astoria_tae.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "mode_a"
+sdc = ["constraints/mode_a.sdc"]
+
+[[mode]]
+name = "mode_b"
+sdc = ["constraints/mode_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# shift: the tester drives and strobes every data and scan port within 4 ns of scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# capture FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.write_gray*", "u_capture.read_gray*"]
+reason = "Gray pointers of the capture FIFO, one bit changing a cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.dfe_request_reg*", "u_capture.dfe_hold_reg*", "u_capture.core_request_reg*", "u_capture.core_hold_reg*"]
+reason = "reset request and hold levels of the capture FIFO's two sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.fifo_storage*"]
+reason = "FIFO words, read by the core only after the synchronized write pointer has passed them"
+
+# register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle*", "u_registers.core_ack_toggle*"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reset_local*", "u_ring_node.core_reset_ack*", "u_registers.core_reset_indication*"]
+reason = "ring reset level, core reset indication and its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command*", "u_ring_node.address*", "u_ring_node.data*"]
+reason = "request held by the ring node from its toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_status*", "u_registers.core_read_data*"]
+reason = "response held by the core from its acknowledge until the next request"
+
+# core clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.mux_select*"]
+reason = "clock select, changed only in the cycle after a slot strobe"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock.high_enable_reg*", "u_core_clock.low_enable_reg*"]
+reason = "each source's gate enable, which the other source waits on before it opens"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_reset_n"]
+to = ["u_core_clock.high_enable_reg*", "u_core_clock.low_enable_reg*"]
+reason = "the mux's enable registers are set to the clk_hi setting at once; at the release their inputs already hold that setting, so the release cannot upset them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "dfe_reset_n", "ring_reset_n"]
+reason = "reset ports, asserted asynchronously and released through each domain's synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement"
+
+# The block is fed over its M9 supply pins. Feed points at the chip's bumps go under sources
+# once the top level places the block and its bump map exists.
+[power]
+mode = "mode_a"
