@@ -12,14 +12,17 @@ proc read_libraries {} {
   }
 }
 
-# constraints of every mode, the first one leading
+# constraints of every mode, each timed at the slow corner, the first mode leading
 proc read_constraints {} {
-  global dont_use_cells
+  global dont_use_cells slow_libs
   set modes {}
   foreach entry $::env(FLOW_SDC) {
     lassign [split $entry =] mode file
     read_sdc -mode $mode $file
     lappend modes $mode
+  }
+  foreach mode $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   }
   set_mode [lindex $modes 0]
   set_dont_use $dont_use_cells

@@ -60,13 +60,14 @@ check_placement -report_file_name $reports/4_place_legality.txt
 # reports
 estimate_parasitics -placement
 foreach mode $modes {
-  set_mode $mode
-  report_checks -path_delay max -group_path_count 20 > $reports/4_place_paths_$mode.txt
-  report_failing_paths -format tsv -file $reports/4_place_failing_$mode.tsv
-  report_worst_slack -max -digits 1 > $reports/4_place_timing_$mode.txt
-  report_tns -max -digits 1 >> $reports/4_place_timing_$mode.txt
+  set scene ${mode}_slow
+  report_checks -path_delay max -group_path_count 20 -scenes $scene > $reports/4_place_paths_$mode.txt
+  report_failing_paths -format tsv -scene $scene -file $reports/4_place_failing_$mode.tsv
+  set summary [open $reports/4_place_timing_$mode.txt w]
+  puts $summary [format "worst setup slack %.1f ps" [worst_slack -max -scene $scene]]
+  puts $summary [format "total negative setup slack %.1f ps" [total_negative_slack -max -scene $scene]]
+  close $summary
 }
-set_mode [lindex $modes 0]
 lassign [slvt_cells] cell_count slvt
 set vt_report [open $reports/4_place_vt.txt w]
 puts $vt_report [format "cells %d, SLVT %d (%.1f %%)" $cell_count [llength $slvt] [expr {100.0 * [llength $slvt] / $cell_count}]]
