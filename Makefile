@@ -46,6 +46,7 @@ FLOW_RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 BUTTERFLY_UNITS ?= 2
 OPENROAD ?= openroad
+CONVERT ?= convert
 export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC
 
@@ -90,10 +91,14 @@ check-floorplan: $(FLOW)/4_place.odb
 	FLOORPLAN_DEF=$(FLOW)/4_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep '^check_floorplan' $(FLOW)/logs/check_floorplan.log || tail -n 20 $(FLOW)/logs/check_floorplan.log; exit $$status
 
+# The layout is drawn large enough for every cell to show, then scaled down, which keeps the
+# picture small.
 placed-image: $(FLOW)/4_place.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/4_place.def LAYOUT_IMAGE=doc/images/placed.png \
-	  $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/placed_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/4_place.def LAYOUT_IMAGE=$(FLOW)/placed_full.png \
+	  $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/placed_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/placed_image.log; exit 1; }
+	$(CONVERT) $(FLOW)/placed_full.png -resize 800x -colors 64 doc/images/placed.png
 
 clean:
 	rm -rf $(BUILD)/*
