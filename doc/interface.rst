@@ -415,8 +415,8 @@ Registers are 32 bits wide and addressed by the 8-bit ring address.
      - ``CYCLES``
      - RO
      - 0x0000_0000
-     - [15:0] core cycles from taking the last processed symbol's half to
-       releasing it
+     - [15:0] core cycles from the engine's start on the last processed
+       symbol to the release of its half
    * - 0x10 to 0x1D
      - ``PREFIX_0`` to ``PREFIX_13``
      - RW

@@ -64,6 +64,7 @@ module astoria_tae #(
   logic [15:0]       skipped_count;
   logic [7:0]        processed_count;
   logic [7:0]        replaced_count;
+  logic [15:0]       symbol_cycles;
   logic [7:0]        slot_number;
   logic [23:0]       timing_state;
   logic [23:0]       frequency_state;
@@ -409,6 +410,7 @@ module astoria_tae #(
     .last_error             (last_error),
     .processed_count        (processed_count),
     .replaced_count         (replaced_count),
+    .symbol_cycles          (symbol_cycles),
     .mux_select             (mux_select),
     .select_active          (select_active),
     .slot_start             (slot_start),
@@ -512,6 +514,7 @@ module astoria_tae #(
     .skipped_count          (skipped_count),
     .processed_count        (processed_count),
     .replaced_count         (replaced_count),
+    .symbol_cycles          (symbol_cycles),
     .slot_number            (slot_number),
     .timing_state           (timing_state),
     .frequency_state        (frequency_state),

@@ -33,6 +33,7 @@ module tae_registers (
   input  logic [15:0]      skipped_count,
   input  logic [7:0]       processed_count,
   input  logic [7:0]       replaced_count,
+  input  logic [15:0]      symbol_cycles,
   input  logic [7:0]       slot_number,
   input  logic [23:0]      timing_state,
   input  logic [23:0]      frequency_state,
@@ -81,7 +82,7 @@ module tae_registers (
   assign access_start = !copy_request && !access_valid && request_seen != core_ack_toggle;
 
   // decode
-  assign mapped = ring_address <= 8'h0B || (ring_address >= 8'h10 && ring_address <= 8'h1D);
+  assign mapped = ring_address <= 8'h0C || (ring_address >= 8'h10 && ring_address <= 8'h1D);
 
   always_ff @(posedge clock) begin
     if (copy_request)
@@ -112,6 +113,7 @@ module tae_registers (
       8'h09: read_value = {{8{frequency_state[23]}}, frequency_state};
       8'h0A: read_value = {8'd0, last_delay};
       8'h0B: read_value = {8'd0, last_error};
+      8'h0C: read_value = {16'd0, symbol_cycles};
       default: begin
         for (int l = 0; l < 14; l++) begin
           if (access_address == 8'(16 + l))

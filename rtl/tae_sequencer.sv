@@ -28,6 +28,7 @@ module tae_sequencer (
   output logic [23:0]         last_error,
   output logic [7:0]          processed_count,
   output logic [7:0]          replaced_count,
+  output logic [15:0]         symbol_cycles,
   output logic                mux_select,
   input  logic                select_active,
   output logic                slot_start,
@@ -565,6 +566,22 @@ module tae_sequencer (
       processed_count <= '0;
     else if (state == FINISH)
       processed_count <= processed_count + 8'd1;
+
+  // engine cycles of one symbol, from its start to its half release
+  logic [15:0] cycle_count;
+
+  always_ff @(posedge clock)
+    if (reset_local) begin
+      cycle_count <= '0;
+      symbol_cycles <= '0;
+    end else if (state == IDLE) begin
+      cycle_count <= 16'd1;
+    end else begin
+      if (cycle_count != 16'hFFFF)
+        cycle_count <= cycle_count + 16'd1;
+      if (state == FINISH)
+        symbol_cycles <= cycle_count;
+    end
 
   // loop filters; a ring write in the same cycle wins
   always_ff @(posedge clock)

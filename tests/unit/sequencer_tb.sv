@@ -49,6 +49,7 @@ module sequencer_tb;
   logic [23:0] last_error;
   logic [7:0] processed_count;
   logic [7:0] replaced_count;
+  logic [15:0] symbol_cycles;
   logic mux_select;
   logic select_active = 1'b0;
   logic slot_start;
@@ -128,6 +129,7 @@ module sequencer_tb;
     .last_error             (last_error),
     .processed_count        (processed_count),
     .replaced_count         (replaced_count),
+    .symbol_cycles          (symbol_cycles),
     .mux_select             (mux_select),
     .select_active          (select_active),
     .slot_start             (slot_start),
