@@ -441,7 +441,7 @@ module tae_fft #(
       .TAG_WIDTH       (3)
     ) u_unit (
       .clock     (clock),
-      .reset     (reset_local),
+      .reset     (reset),
       .inverse   (inverse_reg),
       .shift     (shift),
       .in_valid  (valid_pipe[3]),
