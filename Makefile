@@ -44,7 +44,7 @@ FLOW_SDC_FILES := $(foreach entry,$(FLOW_SDC),$(lastword $(subst =, ,$(entry))))
 FLOW_CONSTRAINTS := $(sort $(FLOW_SDC_FILES) $(wildcard $(FLOW_SDC_DIR)/*.tcl))
 FLOW_RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
-BUTTERFLY_UNITS ?= 2
+BUTTERFLY_UNITS ?= 1
 OPENROAD ?= openroad
 CONVERT ?= convert
 export FLOW_RESULTS := $(FLOW)

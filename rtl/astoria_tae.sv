@@ -1,5 +1,5 @@
 module astoria_tae #(
-  parameter int         BUTTERFLY_UNITS = 2,
+  parameter int         BUTTERFLY_UNITS = 1,
   parameter logic [5:0] RING_NODE = 6'd1
 ) (
   input  logic [63:0] sample_data,
