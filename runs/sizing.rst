@@ -30,10 +30,10 @@ whole block, with registers kept as written, at the slow corner and the
      - -187
 
 One unit comes nearest the planned size, so ``BUTTERFLY_UNITS`` is 1. The
-units came out larger than the plan's estimates (a butterfly unit about
-14,000 cells against a planned 14,000, the buffers 14,200 against 12,000,
-the twiddle table 9,400 against 4,000, the correlator 10,000 against 4,000
-and the detector 13,500 against 10,000).
+units came out larger than the plan's estimates: each added butterfly unit
+with its twiddle lookups about 24,000 cells against a planned 14,000, the
+buffers 14,200 against 12,000, the correlator 10,000 against 4,000 and the
+detector 13,500 against 10,000.
 
 At 1 unit a reference symbol takes about 58,900 engine cycles, longer than
 the 52,608-cycle symbol, so capture skips a reference symbol when both
