@@ -197,18 +197,20 @@ the four-point transform and writes output ``k`` back to ``p_k``:
      - ``t0 + j t1 - t2 - j t3``
      - ``t0 - j t1 - t2 + j t3``
 
-The FFT is a decimation in frequency with natural-order input in a capture
-half. Its passes ``s`` = 0 to 5 act on digits 5, 4, 3, 2, 1, 0. The twiddles
-of pass ``s-1``'s outputs are applied at the inputs of pass ``s``, so for
-``s`` of 1 or more the input at ``p`` has ``e = k * j * 4^(s-1)``, where
-``k`` is digit ``6-s`` of ``p`` and ``j = p mod 4^(6-s)``. Pass 0 has
-``e = 0``. The spectrum bin ``n`` ends at position ``digitrev(n)``, the base-4
-digit reversal of the 12-bit index.
+The FFT is a decimation in time with natural-order input in a capture half.
+Its passes ``s`` = 0 to 5 act on digits 5, 4, 3, 2, 1, 0, with
+``e = m * j * 4^(5-s)``, where ``m`` is digit ``5-s`` of ``p`` and ``j`` is
+``p >> 2(6-s)``, the ``s`` digits above it, in reversed digit order. Pass 0
+has ``e = 0``. The spectrum bin ``n`` ends at position ``digitrev(n)``, the
+base-4 digit reversal of the 12-bit index.
 
 The IFFT is a decimation in time with digit-reversed input in the scratch,
 which is exactly the layout that the correlator writes. Its passes ``s`` = 0
 to 5 act on digits 0 to 5, with ``e = m * j * 4^(5-s)``, where ``m`` is digit
 ``s`` of ``p`` and ``j = p mod 4^s``. Delay ``t`` ends at position ``t``.
+
+Input 0 of every butterfly has ``e = 0`` in both transforms, so only inputs 1
+to 3 are multiplied.
 
 Twiddles and multiply
 ~~~~~~~~~~~~~~~~~~~~~

@@ -70,11 +70,9 @@ def twiddle_multiply(x_re, x_im, w_re, w_im):
 
 
 def fft_exponents(s):
-    if s == 0:
-        return np.zeros(SIZE, dtype=np.int64)
-    k = digit(POSITIONS, 6 - s)
-    j = POSITIONS % (4 ** (6 - s))
-    return (k * j * 4 ** (s - 1)) % SIZE
+    m = digit(POSITIONS, 5 - s)
+    j = digit_reverse(POSITIONS >> (2 * (6 - s)), s)
+    return m * j * 4 ** (5 - s)
 
 
 def ifft_exponents(s):
