@@ -66,10 +66,10 @@ module tb_astoria_tae;
   );
 
   // ring edges in which a core reset may be seen by the node, and in which it must be
-  logic   ring_error_window = 0;
+  logic   ring_error_window = 1;
   logic   ring_error_certain = 0;
   longint ring_edges = 0;
-  longint core_fall_edge;
+  longint core_fall_edge = 0;
   longint core_rise_edge = -1;
 
   tb_ring_agent #(.NODE(NODE)) ring (
@@ -86,6 +86,7 @@ module tb_astoria_tae;
   string   case_name;
   string   case_path;
   realtime hi_half = 0.339;
+  longint  hi_half_ps = 339;
   realtime lo_delay = 0.0;
   bit      lo_skip = 0;
 
@@ -123,12 +124,12 @@ module tb_astoria_tae;
   bit            east_on_lo = 0;
   bit            east_checking = 0;
   longint        east_cycle = 0;
-  realtime       strobe_set_time;
+  longint        strobe_set_ps;
   int            strobes_taken = 0;
   ready_policy_t ready_policy = READY_RANDOM;
   bit            in_gap = 0;
   int            gap_cycles = 0;
-  realtime       gap_start;
+  longint        gap_start_ps;
   int            switches = 0;
   int            held_switches = 0;
   longint        switch_cycle = -1000;
@@ -136,6 +137,7 @@ module tb_astoria_tae;
   logic [63:0]   held_word;
   logic [63:0]   last_loaded = '0;
   bit            held_clock;
+  int            held_switches_before;
   bit            core_in_reset = 0;
   int            reset_cycles = 0;
 
@@ -146,7 +148,10 @@ module tb_astoria_tae;
   int          chain_index;
   logic [63:0] chain_word;
   longint      latency_max = -1;
-  bit          mask_clock_bit = 0;
+  bit          switch_words = 0;
+  int          switches_at_word = 0;
+  logic [23:0] frequency_start;
+  logic [23:0] frequency_last;
   bit          scenario_done = 0;
 
   // status adjustments by scenario
@@ -347,7 +352,10 @@ module tb_astoria_tae;
 
   // resets
 
+  // all three resets fall together at time 0; the node can only take note of the core reset once it has
+  // left its own, so the window is counted from there
   task automatic power_up();
+    logic [31:0] identity;
     #100.5;
     ring_reset_n = 1;
     #0.8;
@@ -359,6 +367,8 @@ module tb_astoria_tae;
       @(negedge clk_hi);
     east_checking = 1;
     ring.wait_alive();
+    core_rise_edge = ring_edges;
+    access_after_reset(COMMAND_READ, IDENTITY, 32'd0, identity);
   endtask
 
   function automatic void core_reset_assert();
@@ -447,7 +457,7 @@ module tb_astoria_tae;
     if (in_gap || east_cycle - switch_cycle < 4 * SWITCH_CYCLES)
       fail("bench: slot strobe inside a clock switch gap");
     slot_strobe = 1;
-    strobe_set_time = $realtime;
+    strobe_set_ps = now_ps();
 
     if (symbol_start >= 0 && sample_count - symbol_start <= STROBE_WINDOW) begin
       symbol_index = 0;
@@ -503,11 +513,11 @@ module tb_astoria_tae;
 
   always @(negedge clk_hi)
     if (!east_on_lo)
-      east_step(hi_half);
+      east_step(hi_half_ps);
 
   always @(negedge clk_lo)
     if (east_on_lo)
-      east_step(2.0 * hi_half);
+      east_step(2 * hi_half_ps);
 
   function automatic bit ready_choice();
     case (ready_policy)
@@ -517,7 +527,15 @@ module tb_astoria_tae;
     endcase
   endfunction
 
-  function automatic void east_step(realtime half);
+  // times as whole picoseconds, since clk_lo edges can fall on clk_hi edges; the simulator truncates
+  // $realtime to whole nanoseconds inside an expression, so it is copied to a variable first
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
+
+  function automatic void east_step(longint half_ps);
     bit valid;
     logic [63:0] word;
     bit ready;
@@ -540,13 +558,13 @@ module tb_astoria_tae;
 
     // strobe taken at the last rising edge; a new select reaches the mux at the next one
     switching = 0;
-    if (slot_strobe && $realtime - half > strobe_set_time) begin
+    if (slot_strobe && now_ps() - half_ps > strobe_set_ps) begin
       slot_strobe = 0;
       strobes_taken++;
       switching = select_requested != east_on_lo;
     end
 
-    if (in_gap && $realtime <= gap_start) begin
+    if (in_gap && now_ps() <= gap_start_ps) begin
       timing_ready = 0;
       return;
     end
@@ -572,6 +590,7 @@ module tb_astoria_tae;
         fail($sformatf("timing_word changed from %h to %h while waiting", held_word, word));
     end else if (valid) begin
       held_clock = east_on_lo;
+      held_switches_before = switches;
       last_loaded = word;
       if (reference_end_seen && word[58]) begin
         if (east_cycle - reference_end_cycle > latency_max)
@@ -597,7 +616,7 @@ module tb_astoria_tae;
       east_on_lo = select_requested;
       in_gap = 1;
       gap_cycles = 0;
-      gap_start = $realtime + half;
+      gap_start_ps = now_ps() + half_ps;
       switches++;
       switch_cycle = east_cycle;
       if (held)
@@ -613,7 +632,7 @@ module tb_astoria_tae;
       fail($sformatf("unexpected timing word %h after %0d words", word, words_received));
     index = expected_order[words_received];
     expected = expected_words[index];
-    mask = mask_clock_bit ? ~(64'd1 << 60) : '1;
+    mask = switch_words ? ~(64'd1 << 60 | 64'd1 << 59 | 64'hFF_FFFF << 24) : '1;
 
     if (word[63:61] != 3'd0)
       fail($sformatf("timing word %h: bits 63:61 set", word));
@@ -624,6 +643,8 @@ module tb_astoria_tae;
                      word[60] ? "clk_lo" : "clk_hi", clock ? "clk_lo" : "clk_hi"));
     if ((word & mask) !== (expected & mask))
       fail($sformatf("timing word %0d is %h, expected %h", index, word, expected));
+    if (switch_words)
+      check_frequency_step(word, index);
 
     // loop rules that hold whatever the case
     if (chain_valid && chain_index == index - 1) begin
@@ -640,6 +661,31 @@ module tb_astoria_tae;
     words_received++;
   endfunction
 
+  // A switch clears the stored estimates, so a pair whose second symbol is processed after it is lost. FO
+  // then steps by the whole-bin term alone, and not at all for hypothesis 0. TA, slot and hypothesis
+  // follow the case, and so does a pair that survived.
+  function automatic void check_frequency_step(logic [63:0] word, int index);
+    logic [63:0] expected;
+    logic [23:0] previous_expected;
+    logic signed [23:0] step;
+    logic signed [23:0] expected_step;
+    expected = expected_words[index];
+    previous_expected = index == 0 ? frequency_start : expected_words[index - 1][47:24];
+    if (word[59] && !expected[59])
+      fail($sformatf("timing word %h has a phase pair that the case does not", word));
+    if (!word[59] && expected[59] && held_switches_before == switches_at_word)
+      fail($sformatf("timing word %h lost its phase pair with no clock switch", word));
+    step = word[47:24] - frequency_last;
+    if (word[59])
+      expected_step = expected[47:24] - previous_expected;
+    else
+      expected_step = 24'(($signed({{8{word[57]}}, word[57:56]}) * 32'sd65536) >>> shadow[LOOP][11:8]);
+    if (step !== expected_step)
+      fail($sformatf("timing word %h steps FO by %0d, expected %0d", word, step, expected_step));
+    frequency_last = word[47:24];
+    switches_at_word = held_switches_before;
+  endfunction
+
   // the next expected word is never presented
   function automatic void drop_expected_word();
     expected_order.delete(words_received);
@@ -648,10 +694,10 @@ module tb_astoria_tae;
   // end of run
 
   task automatic wait_words();
-    realtime limit;
-    limit = $realtime + 200_000.0;
+    longint limit;
+    limit = now_ps() + 200_000_000;
     while (words_received < expected_order.size()) begin
-      if ($realtime > limit)
+      if (now_ps() > limit)
         fail($sformatf("%0d of %0d timing words received", words_received, expected_order.size()));
       @(negedge ring_clk);
     end
@@ -667,6 +713,8 @@ module tb_astoria_tae;
         value[23:16] = value[23:16] - 8'(status_processed_drop);
         value[31:24] = value[31:24] + 8'(status_replaced_add);
       end
+      if (status_pairs[k][7:0] == FREQUENCY && switch_words)
+        value = {{8{frequency_last[23]}}, frequency_last};
       expect_register(status_pairs[k][7:0], value, 32'hFFFF_FFFF, "final status");
     end
   endtask
@@ -708,7 +756,9 @@ module tb_astoria_tae;
   // A to B at the first strobe, back to A at the second, to B again at the third with clk_lo a clk_hi
   // period later; the word of slot 1 waits across the last switch
   task automatic scenario_clock_switch();
-    mask_clock_bit = 1;
+    switch_words = 1;
+    frequency_start = shadow[FREQUENCY][23:0];
+    frequency_last = frequency_start;
     if (strobe_count < 3 || !shadow[CONTROL][1])
       fail("clock_switch needs a mode B case with three strobes");
 
@@ -1008,6 +1058,7 @@ module tb_astoria_tae;
       test_name = "workload";
     if ($value$plusargs("period_ns=%f", period))
       hi_half = period / 2.0;
+    hi_half_ps = $rtoi(hi_half * 1000.0 + 0.5);
     if (!$value$plusargs("lo_phase_ps=%d", phase))
       phase = 0;
 
