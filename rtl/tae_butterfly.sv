@@ -11,7 +11,7 @@ module tae_butterfly #(
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [127:0]         in_data,
-  input  logic [127:0]         twiddle,
+  input  logic [95:0]          twiddle,
 
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
@@ -20,10 +20,18 @@ module tae_butterfly #(
 
   localparam int DEPTH = MULTIPLY_STAGES + ADDER_STAGES + 1;
 
-  logic reset_local;
+  // local copies of the controls
+  // The mode changes only between transforms and the shift only between passes, while the unit
+  // is empty, so copies one cycle late give the same results and spare the shared registers the
+  // fan-out of every unit. An assertion below checks that the unit is empty when they differ.
+  logic       reset_local;
+  logic       inverse_local;
+  logic [2:0] shift_local;
 
   always_ff @(posedge clock) begin
     reset_local <= reset;
+    inverse_local <= inverse;
+    shift_local <= shift;
   end
 
   // valid and tag beside the data
@@ -55,13 +63,25 @@ module tae_butterfly #(
     entry <= in_data;
   end
 
-  // twiddle multiply
+  // twiddle multiply of inputs 1 to 3
   // Each product is taken as two halves against the upper and lower byte of the twiddle, so that
   // no stage holds a whole 16 by 16 product.
   logic signed [16:0] product_re [4];
   logic signed [16:0] product_im [4];
 
-  for (genvar m = 0; m < 4; m++) begin : g_multiply
+  // input 0 has no twiddle and waits beside the products
+  logic [31:0] untwiddled [MULTIPLY_STAGES-1];
+
+  always_ff @(posedge clock) begin
+    untwiddled[0] <= entry[31:0];
+    for (int stage = 1; stage < MULTIPLY_STAGES - 1; stage++) begin
+      untwiddled[stage] <= untwiddled[stage-1];
+    end
+    product_re[0] <= 17'($signed(untwiddled[MULTIPLY_STAGES-2][15:0]));
+    product_im[0] <= 17'($signed(untwiddled[MULTIPLY_STAGES-2][31:16]));
+  end
+
+  for (genvar m = 1; m < 4; m++) begin : g_multiply
     logic signed [15:0] x_re;
     logic signed [15:0] x_im;
     logic signed [15:0] w_re;
@@ -77,8 +97,8 @@ module tae_butterfly #(
 
     assign x_re = entry[32*m +: 16];
     assign x_im = entry[32*m+16 +: 16];
-    assign w_re = twiddle[32*m +: 16];
-    assign w_im = twiddle[32*m+16 +: 16];
+    assign w_re = twiddle[32*(m-1) +: 16];
+    assign w_im = twiddle[32*(m-1)+16 +: 16];
 
     always_ff @(posedge clock) begin
       re_re_high <= x_re * $signed(w_re[15:8]);
@@ -149,7 +169,7 @@ module tae_butterfly #(
       sum_im[0] <= 19'(even_sum_im) + 19'(odd_sum_im);
       sum_re[2] <= 19'(even_sum_re) - 19'(odd_sum_re);
       sum_im[2] <= 19'(even_sum_im) - 19'(odd_sum_im);
-      if (inverse) begin
+      if (inverse_local) begin
         sum_re[1] <= 19'(even_difference_re) - 19'(odd_difference_im);
         sum_im[1] <= 19'(even_difference_im) + 19'(odd_difference_re);
         sum_re[3] <= 19'(even_difference_re) + 19'(odd_difference_im);
@@ -177,7 +197,7 @@ module tae_butterfly #(
       sum_im[0] <= t_im[0] + t_im[1] + t_im[2] + t_im[3];
       sum_re[2] <= t_re[0] - t_re[1] + t_re[2] - t_re[3];
       sum_im[2] <= t_im[0] - t_im[1] + t_im[2] - t_im[3];
-      if (inverse) begin
+      if (inverse_local) begin
         sum_re[1] <= t_re[0] - t_im[1] - t_re[2] + t_im[3];
         sum_im[1] <= t_im[0] + t_re[1] - t_im[2] - t_re[3];
         sum_re[3] <= t_re[0] + t_im[1] - t_re[2] - t_im[3];
@@ -208,9 +228,18 @@ module tae_butterfly #(
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < 4; k++) begin
-      out_data[32*k +: 16] <= scale(sum_re[k], shift);
-      out_data[32*k+16 +: 16] <= scale(sum_im[k], shift);
+      out_data[32*k +: 16] <= scale(sum_re[k], shift_local);
+      out_data[32*k+16 +: 16] <= scale(sum_im[k], shift_local);
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clock) begin
+    if (!reset_local && (in_valid || valid_pipe != '0)) begin
+      assert (inverse_local == inverse && shift_local == shift)
+        else $error("mode or shift changed with a butterfly in the unit");
+    end
+  end
+`endif
 
 endmodule

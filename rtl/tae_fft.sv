@@ -83,38 +83,46 @@ module tae_fft #(
     endcase
   endfunction
 
-  // twiddle base of block c: the digits of c below digit q, placed for the angle
-  function automatic logic [9:0] twiddle_base(input logic [2:0] digit, input logic [7:0] block);
-    case (digit)
-      3'd2: twiddle_base = {block[1:0], 8'd0};
-      3'd3: twiddle_base = {block[3:0], 6'd0};
-      3'd4: twiddle_base = {block[5:0], 4'd0};
-      3'd5: twiddle_base = {block, 2'd0};
-      default: twiddle_base = 10'd0;
-    endcase
+  // twiddle root j 4^(5-s) of a butterfly, of which input m takes m times
+  // Position digit q is m and digit 0 the butterfly index (digit 1 when q is 0), and the other
+  // digits are those of block c in order. The inverse takes the digits below q, the forward
+  // those above q in reversed order.
+  function automatic logic [9:0] twiddle_base(input logic inverse_mode, input logic [2:0] digit,
+                                              input logic [7:0] block);
+    if (inverse_mode) begin
+      case (digit)
+        3'd2: twiddle_base = {block[1:0], 8'd0};
+        3'd3: twiddle_base = {block[3:0], 6'd0};
+        3'd4: twiddle_base = {block[5:0], 4'd0};
+        3'd5: twiddle_base = {block, 2'd0};
+        default: twiddle_base = 10'd0;
+      endcase
+    end else begin
+      case (digit)
+        3'd0: twiddle_base = {2'd0, block[1:0], block[3:2], block[5:4], block[7:6]};
+        3'd1: twiddle_base = {block[1:0], block[3:2], block[5:4], block[7:6], 2'd0};
+        3'd2: twiddle_base = {block[3:2], block[5:4], block[7:6], 4'd0};
+        3'd3: twiddle_base = {block[5:4], block[7:6], 6'd0};
+        3'd4: twiddle_base = {block[7:6], 8'd0};
+        default: twiddle_base = 10'd0;
+      endcase
+    end
   endfunction
 
-  // forward factor K of block c: digit q+1 of the position, which is digit q-1 of c
-  function automatic logic [1:0] twiddle_factor(input logic [2:0] digit, input logic [7:0] block);
-    case (digit)
-      3'd1: twiddle_factor = block[1:0];
-      3'd2: twiddle_factor = block[3:2];
-      3'd3: twiddle_factor = block[5:4];
-      3'd4: twiddle_factor = block[7:6];
-      default: twiddle_factor = 2'd0;
-    endcase
-  endfunction
-
-  // position of the butterfly index within the twiddle base
-  function automatic logic [9:0] twiddle_step(input logic [2:0] digit, input logic [1:0] index);
-    case (digit)
-      3'd1: twiddle_step = {index, 8'd0};
-      3'd2: twiddle_step = {2'd0, index, 6'd0};
-      3'd3: twiddle_step = {4'd0, index, 4'd0};
-      3'd4: twiddle_step = {6'd0, index, 2'd0};
-      3'd5: twiddle_step = {8'd0, index};
-      default: twiddle_step = 10'd0;
-    endcase
+  function automatic logic [9:0] twiddle_step(input logic inverse_mode, input logic [2:0] digit,
+                                              input logic [1:0] index);
+    if (inverse_mode) begin
+      case (digit)
+        3'd1: twiddle_step = {index, 8'd0};
+        3'd2: twiddle_step = {2'd0, index, 6'd0};
+        3'd3: twiddle_step = {4'd0, index, 4'd0};
+        3'd4: twiddle_step = {6'd0, index, 2'd0};
+        3'd5: twiddle_step = {8'd0, index};
+        default: twiddle_step = 10'd0;
+      endcase
+    end else begin
+      twiddle_step = digit == 3'd0 ? {index, 8'd0} : 10'd0;
+    end
   endfunction
 
   // schedule of the units
@@ -163,6 +171,7 @@ module tae_fft #(
   // control
   logic       running;
   logic       inverse_reg;
+  logic       twiddle_inverse;
   logic       half_reg;
   logic       antenna_reg;
   logic [2:0] pass;
@@ -199,6 +208,7 @@ module tae_fft #(
     if (reset_local) begin
       running <= 1'b0;
       inverse_reg <= 1'b0;
+      twiddle_inverse <= 1'b0;
       half_reg <= 1'b0;
       antenna_reg <= 1'b0;
       pass <= '0;
@@ -215,6 +225,7 @@ module tae_fft #(
       if (start && !running) begin
         running <= 1'b1;
         inverse_reg <= inverse;
+        twiddle_inverse <= inverse;
         half_reg <= half;
         antenna_reg <= antenna;
         pass <= '0;
@@ -255,12 +266,10 @@ module tae_fft #(
   // read requests and block details, valid in the request cycle
   logic       issue;
   logic [1:0] issue_phase;
+  logic [9:0] next_base;
   logic [9:0] current_base;
-  logic [1:0] current_factor;
   logic [1:0] current_rotation;
   logic       current_mask;
-  logic [9:0] previous_base;
-  logic [1:0] previous_factor;
 
   always_ff @(posedge clock) begin
     if (reset_local) begin
@@ -281,14 +290,13 @@ module tae_fft #(
     end
   end
 
+  assign next_base = twiddle_base(twiddle_inverse, digit, block);
+
   always_ff @(posedge clock) begin
     if (issue_next) begin
-      current_base <= twiddle_base(digit, block);
-      current_factor <= twiddle_factor(digit, block);
+      current_base <= next_base;
       current_rotation <= block_rotation(block);
       current_mask <= inverse_reg && pass == 3'd0 && block[6];
-      previous_base <= current_base;
-      previous_factor <= current_factor;
     end
   end
 
@@ -349,9 +357,10 @@ module tae_fft #(
   end
 
   // butterfly units
-  // Each unit's entry is decided four cycles ahead, when its angles go to the twiddle table.
-  logic [UNITS*48-1:0]  angle;
-  logic [UNITS*128-1:0] twiddle;
+  // Each unit's entry is decided five cycles ahead, when its twiddle root is registered. Its
+  // angles go to the twiddle table one cycle later.
+  logic [UNITS*36-1:0]  angle;
+  logic [UNITS*96-1:0]  twiddle;
   logic [UNITS-1:0]     out_valid;
   logic [2:0]           out_tag [UNITS];
   logic [127:0]         out_data [UNITS];
@@ -360,18 +369,25 @@ module tae_fft #(
     localparam logic [7:0] SOURCES = SCHEDULE[8*u +: 8];
 
     logic [3:0] schedule;
+    logic [3:0] next_schedule;
     logic       entry_held;
     logic       entry_valid;
     logic [1:0] entry_index;
-    logic [9:0] base;
-    logic [1:0] factor;
+    logic       root_inverse;
+    logic [9:0] root;
     logic [3:1] valid_pipe;
     logic [3:1] final_pipe;
     logic [1:0] index_pipe [1:3];
     logic [7:0] source_pipe [1:3];
     logic [127:0] entry_data;
 
-    assign schedule = unit_entry(active, issue_phase, 2'(u));
+    // schedule registered from the phase, beside the twiddle root
+    assign next_schedule = unit_entry(active, phase, 2'(u));
+
+    always_ff @(posedge clock) begin
+      schedule <= next_schedule;
+    end
+
     assign entry_held = schedule[3];
     assign entry_index = schedule[1:0];
 
@@ -387,25 +403,25 @@ module tae_fft #(
       end
     end
 
-    assign base = (entry_held && issue ? previous_base : current_base) | twiddle_step(digit, entry_index);
-    assign factor = entry_held && issue ? previous_factor : current_factor;
-
-    // angles of the four inputs: K (m, A) forward, m b inverse
-    for (genvar m = 0; m < 4; m++) begin : g_angle
-      logic [1:0]  scale;
-      logic [11:0] value;
-
-      always_comb begin
-        if (inverse_reg) begin
-          scale = 2'(m);
-          value = {2'd0, base};
-        end else begin
-          scale = digit == 3'd0 ? entry_index : factor;
-          value = {2'd0, 2'(m), base[9:2]};
-        end
+    // twiddle root, a cycle ahead of the entry
+    // A butterfly held from the block before a new issue takes the base that is current until
+    // the issue, and every other butterfly the base of its own block.
+    always_ff @(posedge clock) begin
+      if (reset_local) begin
+        root_inverse <= 1'b0;
+      end else if (start && !running) begin
+        root_inverse <= inverse;
       end
+    end
 
-      assign angle[48*u + 12*m +: 12] = (scale[0] ? value : 12'd0) + (scale[1] ? value << 1 : 12'd0);
+    always_ff @(posedge clock) begin
+      root <= (issue_next && !next_schedule[3] ? next_base : current_base)
+        | twiddle_step(root_inverse, digit, next_schedule[1:0]);
+    end
+
+    // angles of inputs 1 to 3
+    for (genvar m = 1; m < 4; m++) begin : g_angle
+      assign angle[36*u + 12*(m-1) +: 12] = 12'(m) * {2'd0, root};
     end
 
     always_ff @(posedge clock) begin
@@ -447,7 +463,7 @@ module tae_fft #(
       .in_valid  (valid_pipe[3]),
       .in_tag    ({final_pipe[3], index_pipe[3]}),
       .in_data   (entry_data),
-      .twiddle   (twiddle[128*u +: 128]),
+      .twiddle   (twiddle[96*u +: 96]),
       .out_valid (out_valid[u]),
       .out_tag   (out_tag[u]),
       .out_data  (out_data[u])
@@ -456,7 +472,7 @@ module tae_fft #(
 
   // twiddles
   tae_twiddle_rom #(
-    .PORTS(4 * UNITS)
+    .PORTS(3 * UNITS)
   ) u_twiddle (
     .clock   (clock),
     .inverse (inverse_reg),

@@ -1,5 +1,5 @@
 module tae_twiddle_rom #(
-  parameter int PORTS = 8
+  parameter int PORTS = 6
 ) (
   input  logic                clock,
   input  logic                inverse,
@@ -11,6 +11,7 @@ module tae_twiddle_rom #(
 
   for (genvar i = 0; i < PORTS; i++) begin : g_port
     logic [11:0] angle_reg;
+    logic        inverse_reg;
     logic [9:0]  index;
     logic [9:0]  index_reg;
     logic [2:0]  octant_reg;
@@ -24,8 +25,10 @@ module tae_twiddle_rom #(
     logic [15:0] part_re;
     logic [15:0] part_im;
 
+    // angle, and a copy of the mode, which holds through a transform
     always_ff @(posedge clock) begin
       angle_reg <= angle[12*i +: 12];
+      inverse_reg <= inverse;
     end
 
     // fold into the first octant
@@ -48,7 +51,7 @@ module tae_twiddle_rom #(
     assign sine = {1'b0, entry_reg[13:0]};
     assign swap = entry_octant_reg[0] ^ entry_octant_reg[1];
     assign negate_re = entry_octant_reg[1] ^ entry_octant_reg[2];
-    assign negate_im = entry_octant_reg[2] ^ !inverse;
+    assign negate_im = entry_octant_reg[2] ^ !inverse_reg;
     assign part_re = {1'b0, swap ? sine : cosine};
     assign part_im = {1'b0, swap ? cosine : sine};
 
