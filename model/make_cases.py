@@ -22,7 +22,7 @@ class Case:
     def __init__(self, name, **settings):
         self.name = name
         self.mode = 0
-        self.units = 2
+        self.units = 1
         self.slots = 3
         self.symbols = 3
         self.mask = 0x6
@@ -121,7 +121,7 @@ CASES = [
     Case("symbol0", seed=14, mask=0x3, delay=30, fraction=0.5, slot_preset=4, sequence_id=0x0C3,
          extra_writes=[(TIMING, 0x00FFFC18), (FREQUENCY, 0x00001000)]),
     Case("strobe_late", seed=11, strobe_offset=100),
-    Case("burst_1unit", seed=16, units=1, slots=2, symbols=4, mask=0xF, delay=12, fraction=0.1,
+    Case("burst_1unit", seed=16, slots=2, symbols=4, mask=0xF, delay=12, fraction=0.1,
          offset=-0.1, sequence_id=0x3FF),
     Case("no_reference", seed=17, slots=2, mask=0x0, delay=25, extra_writes=[(TIMING, 0x00000500)]),
 ]
