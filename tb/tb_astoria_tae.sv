@@ -221,7 +221,8 @@ module tb_astoria_tae;
 
   function automatic string case_for_test(string name);
     case (name)
-      "workload", "core_reset", "dfe_reset", "ring_reset", "ring_collision", "ready_low": return "mode_a";
+      "workload", "core_reset", "dfe_reset", "ready_low": return "mode_a";
+      "ring_reset", "ring_collision": return "no_reference";
       "mode_b", "clock_switch": return "mode_b";
       "offset_bin", "symbol0", "strobe_late": return name;
       "burst": return "burst_1unit";
