@@ -645,8 +645,13 @@ Clock-domain crossings
      - reset
 
 Every crossing is bounded by ``set_max_delay 600 -ignore_clock_latency`` with
-``set_false_path -hold`` on its named pins, in every mode. No clock group is
-declared, because a group would override the bounds.
+``set_false_path -hold`` on its named pins, in every mode in which its two
+ends are on different clocks. In shift every domain runs on ``scan_clk``, and
+in each functional mode one of the clock select's synchronizers is on the
+core's own clock, so those paths keep ordinary setup and hold checks and no
+false path falls inside one clock. The Gray pointer report still holds their
+datapath to 600 ps in every mode. No clock group is declared, because a group
+would override the bounds.
 
 Capture
 -------
