@@ -1,0 +1,384 @@
+source flow/load.tcl
+source flow/timing_corners.tcl
+
+set modes [open_corners 4_place]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock wires
+# Clock wires are priced as M5, on which the tree is routed, rather than by the platform's average
+# clock layer, which is almost three times as resistive.
+set_wire_rc -clock -layer M5
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# register behind a port or pin, through buffers and inverters
+proc source_register {net} {
+  while {$net ne "NULL"} {
+    set source [net_driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[is_register $inst]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set net [[input_pin $inst] getNet]
+  }
+  return ""
+}
+
+# clock mux cells
+# The port wire and the mux have 110 ps of the insertion budget, so the cells on the clock paths
+# of the three roots take their SLVT twins.
+foreach name {u_core_clock.u_high_gate.u_cell u_core_clock.u_low_gate.u_cell u_core_clock.u_clock_or
+    u_core_clock.u_test_select.u_cell u_dfe_clock.u_cell u_ring_clock.u_cell} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no clock cell $name"
+  }
+  set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  $inst swapMaster [$db findMaster $twin]
+}
+
+# clock roots
+# The core clock mux and the test overrides of the dfe and ring roots go to the band's south edge,
+# right above the clock pins in the south gap, so that the trees start from the centre of the core.
+set pin_box [[$block findBTerm clk_hi] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_box [$block getCoreArea]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set band_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master && [[$inst getBBox] yMin] < $middle_y} {
+    set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(core|dfe|ring)_clock\.} [$inst getName]]} {
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / 2}] $band_y
+  }
+}
+
+# timing-word output registers
+# They are clocked early, on a branch of their own, so they are taken off the tree here. Each is
+# moved beside its pin on the east edge.
+set output_registers {}
+set core_ux [$core_box xMax]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(timing_word\[[0-9]+\]|timing_valid)$} [$bterm getName]]} {
+    continue
+  }
+  set register [source_register [$bterm getNet]]
+  if {$register eq ""} {
+    error "cts: no register drives port [$bterm getName]"
+  }
+  set box [$bterm getBBox]
+  $register setLocation [expr {$core_ux - 4 * [[$register getMaster] getWidth]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend output_registers $register
+}
+set output_clock_pins {}
+foreach register [lsort -unique $output_registers] {
+  set pin [$register findITerm CLK]
+  $pin disconnect
+  lappend output_clock_pins $pin
+}
+detailed_placement
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, clocked well before the registers,
+# so their clock pins are left out of it and each is hung on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+  }
+}
+
+# clock trees
+# One tree is built below the core clock mux and serves both functional modes. The shift mode's
+# scan_clk, which reaches the core, dfe and ring roots through their test overrides, is balanced
+# with them.
+set clock_buffers {}
+foreach size {4 6f 8 12f 16f} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_SL
+}
+set cts_max_skew 50
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+
+# SRAM clocks on the tree
+# Each macro gets a copy of the leaf cell that clocks most of its pin-side registers, fed from the
+# same net as that leaf and placed at the macro's clock pin, so that the macro is clocked with the
+# registers that drive it. The macro's pin load is larger than a leaf's, so each copy is then sized,
+# and fed from the leaf's net or the one above it, to bring the macro's arrival closest to that of
+# the leaf's registers at the slow corner.
+proc pin_side_leaf {macro} {
+  set count [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [source_register [$iterm getNet]]
+    if {$register ne ""} {
+      dict incr count [[[$register findITerm CLK] getNet] getName]
+    }
+  }
+  if {![dict size $count]} {
+    error "cts: no pin-side register clocks [$macro getName]"
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+}
+
+proc late_rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\([^)]+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return ""
+  }
+  return $late
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set timing_scene [lindex $modes 0]_SS
+set hand_clock_cells {}
+set sram_copies {}
+foreach pin $sram_clock_pins {
+  set macro [$pin getInst]
+  set leaf [$block findNet [pin_side_leaf $macro]]
+  set leaf_cell [[net_driver $leaf] getInst]
+  if {![is_repeater $leaf_cell]} {
+    $pin connect $leaf
+    continue
+  }
+  set copy [odb::dbInst_create $block [$leaf_cell getMaster] "[$macro getName].clock_leaf"]
+  set box [$pin getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  [input_pin $copy] connect [[input_pin $leaf_cell] getNet]
+  set net [odb::dbNet_create $block "[$macro getName].clock"]
+  $net setSigType CLOCK
+  [output_pin $copy] connect $net
+  $pin connect $net
+  lappend hand_clock_cells $copy
+  set leaf_pins {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaf_pins [pin_name $iterm]
+    }
+  }
+  lappend sram_copies [list $copy $pin $leaf_pins]
+}
+detailed_placement
+estimate_parasitics -placement
+set aims {}
+foreach entry $sram_copies {
+  lassign $entry copy pin leaf_pins
+  set arrivals [lmap name $leaf_pins {late_rise_arrival $name $timing_scene}]
+  lappend aims [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set feeds [lmap entry $sram_copies {
+  set net [[input_pin [lindex $entry 0]] getNet]
+  set parent [[input_pin [[net_driver $net] getInst]] getNet]
+  expr {[is_repeater [[net_driver $net] getInst]] ? [list $net $parent] : [list $net]}
+}]
+set best [lmap entry $sram_copies {list 1e9 "" ""}]
+foreach level {0 1} {
+  foreach entry $sram_copies feed $feeds {
+    set input [input_pin [lindex $entry 0]]
+    $input disconnect
+    $input connect [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
+  }
+  foreach master $clock_buffers {
+    foreach entry $sram_copies {
+      [lindex $entry 0] swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    set i 0
+    foreach entry $sram_copies aim $aims feed $feeds {
+      set miss [expr {abs([late_rise_arrival [pin_name [lindex $entry 1]] $timing_scene] - $aim)}]
+      if {$miss < [lindex $best $i 0]} {
+        lset best $i [list $miss $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
+      }
+      incr i
+    }
+  }
+}
+foreach entry $sram_copies choice $best {
+  set input [input_pin [lindex $entry 0]]
+  $input disconnect
+  $input connect [lindex $choice 2]
+  [lindex $entry 0] swapMaster [$db findMaster [lindex $choice 1]]
+}
+set sram_miss [tcl::mathfunc::max 0 {*}[lmap choice $best {lindex $choice 0}]]
+
+# early branch for the output registers
+# A feeder buffer beside a driver of the core tree sends the clock across the core to a trunk
+# buffer beside the output registers, which drives one buffer for each group of at most 32 of
+# them along the edge. The feeder sits on the latest net of the tree for which the registers still
+# arrive within the early target at the slow corner, tried from the latest down.
+set output_target 290
+set feeder_master BUFx16f_ASAP7_75t_SL
+set trunk_master BUFx12f_ASAP7_75t_SL
+set group_master BUFx8_ASAP7_75t_SL
+set output_clock_pins [lsort -command {apply {{a b} {
+  expr {[lindex [centre [$a getInst]] 1] - [lindex [centre [$b getInst]] 1]}
+}}} $output_clock_pins]
+proc place_at_centre {inst pins} {
+  set xs [lmap pin $pins {lindex [centre [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [centre [$pin getInst]] 1}]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+}
+set feeder [odb::dbInst_create $block [$db findMaster $feeder_master] output_clock_feeder]
+set feeder_net [odb::dbNet_create $block output_clock_feeder]
+$feeder_net setSigType CLOCK
+[$feeder findITerm Y] connect $feeder_net
+set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] output_clock_trunk]
+set trunk_net [odb::dbNet_create $block output_clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $feeder_net
+[$trunk findITerm Y] connect $trunk_net
+place_at_centre $trunk $output_clock_pins
+lappend hand_clock_cells $feeder $trunk
+set group 0
+for {set i 0} {$i < [llength $output_clock_pins]} {incr i 32} {
+  set pins [lrange $output_clock_pins $i [expr {$i + 31}]]
+  set buffer [odb::dbInst_create $block [$db findMaster $group_master] output_clock_$group]
+  set net [odb::dbNet_create $block output_clock_$group]
+  $net setSigType CLOCK
+  place_at_centre $buffer $pins
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend hand_clock_cells $buffer
+  incr group
+}
+detailed_placement
+
+estimate_parasitics -placement
+set core_root [[[$block findInst u_core_clock.u_test_select.u_cell] findITerm Y] getNet]
+set candidates {}
+set level [list $core_root]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set arrival [late_rise_arrival [pin_name [net_driver $net]] $timing_scene]
+    if {$arrival ne "" && $arrival < $output_target} {
+      lappend candidates [list $arrival $net]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        lappend next [[output_pin $inst] getNet]
+      }
+    }
+  }
+  set level $next
+}
+set output_names [lmap pin $output_clock_pins {pin_name $pin}]
+set tap ""
+set trials 0
+set ceiling $output_target
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate arrival net
+  if {$arrival > $ceiling && $net ne $core_root} {
+    continue
+  }
+  $feeder setLocation {*}[centre [[net_driver $net] getInst]]
+  $feeder setPlacementStatus PLACED
+  [$feeder findITerm A] connect $net
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[lmap name $output_names {late_rise_arrival $name $timing_scene}]]
+  incr trials
+  if {$latest <= $output_target || $net eq $core_root} {
+    set tap $net
+    break
+  }
+  # a later try needs a net earlier by at least this miss
+  set ceiling [expr {$arrival - ($latest - $output_target)}]
+  [$feeder findITerm A] disconnect
+}
+# the trunk's size then sets the branch as late as the target allows
+set trunk_choice [list [[$trunk getMaster] getName] $latest]
+foreach master $clock_buffers {
+  $trunk swapMaster [$db findMaster $master]
+  estimate_parasitics -placement
+  set arrival [tcl::mathfunc::max {*}[lmap name $output_names {late_rise_arrival $name $timing_scene}]]
+  if {$arrival <= $output_target && ($arrival > [lindex $trunk_choice 1] || [lindex $trunk_choice 1] > $output_target)} {
+    set trunk_choice [list $master $arrival]
+  }
+}
+lassign $trunk_choice master latest
+$trunk swapMaster [$db findMaster $master]
+set_dont_touch [lmap inst $hand_clock_cells {$inst getName}]
+
+# the loads added to the tree are evened out
+repair_clock_tree -max_skew $cts_max_skew
+puts [format "cts: %d SRAM clock pins on the register tree, within %.1f ps of their leaves" [llength $sram_copies] $sram_miss]
+puts [format "cts: %d output registers on %d early buffers from %s, latest at %.1f ps after %d trials" \
+  [llength $output_clock_pins] $group [$tap getName] $latest $trials]
+
+# timing repair behind the tree
+set hold_margin 5.0
+set modes [reread_constraints]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -report_file_name $reports/5_cts_legality.txt
+
+# reports
+estimate_parasitics -placement
+report_corners 5_cts $modes
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_limits.txt
+
+write_db $results/5_cts.odb
+write_def $results/5_cts.def
