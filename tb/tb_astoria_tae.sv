@@ -148,6 +148,7 @@ module tb_astoria_tae;
   int          chain_index;
   logic [63:0] chain_word;
   longint      latency_max = -1;
+  longint      latency_last = -1;
   bit          switch_words = 0;
   int          switches_at_word = 0;
   logic [23:0] frequency_start;
@@ -593,9 +594,11 @@ module tb_astoria_tae;
       held_clock = east_on_lo;
       held_switches_before = switches;
       last_loaded = word;
+      latency_last = -1;
       if (reference_end_seen && word[58]) begin
-        if (east_cycle - reference_end_cycle > latency_max)
-          latency_max = east_cycle - reference_end_cycle;
+        latency_last = east_cycle - reference_end_cycle;
+        if (latency_last > latency_max)
+          latency_max = latency_last;
         reference_end_seen = 0;
       end
     end else if (word !== last_loaded) begin
@@ -731,7 +734,10 @@ module tb_astoria_tae;
       fail($sformatf("%0d of %0d slot strobes taken", strobes_taken, strobe_count));
     check_status();
     check_configuration("end of run");
+    // the last symbol's half is taken after its last sample and released before its word
     read_register(CYCLES, cycles);
+    if (cycles[31:16] != 16'd0 || (latency_last >= 0 && (cycles == 32'd0 || cycles > latency_last)))
+      fail($sformatf("CYCLES reads %0d, outside 1 to %0d", cycles, latency_last));
     $display("CYCLES %0d, largest latency %0d core cycles, %0d ring flits passed", cycles[15:0], latency_max,
              ring.passed_flits);
     if (test_name == "workload" || test_name == "burst") begin
