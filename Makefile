@@ -100,5 +100,74 @@ placed-image: $(FLOW)/4_place.odb
 	  || { tail -n 20 $(FLOW)/logs/placed_image.log; exit 1; }
 	$(CONVERT) $(FLOW)/placed_full.png -resize 800x -colors 64 doc/images/placed.png
 
+# stages after placement
+# The clock tree and routing stages read the shift constraints too, so that scan_clk's tree is
+# balanced with the three roots and shift hold is repaired with the functional modes.
+POST_SDC := $(FLOW_SDC) $(if $(filter shift,$(FLOW_MODES)),,$(if $(wildcard $(FLOW_SDC_DIR)/shift.sdc),shift=$(FLOW_SDC_DIR)/shift.sdc))
+POST_SDC_FILES := $(foreach entry,$(POST_SDC),$(lastword $(subst =, ,$(entry))))
+POST_COMMON := $(FLOW_COMMON) flow/timing_corners.tcl
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MODES ?= mode_a mode_b
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts route gds routed-image clock-report-cts clock-report-route scan-test
+
+cts: $(FLOW)/5_cts.odb
+route: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+
+$(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
+$(FLOW)/stamps/route.sha: $(FLOW)/5_cts.odb flow/route.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
+$(FLOW)/stamps/gds.sha: $(FLOW)/final.def flow/merge_gds.py
+
+$(FLOW)/5_cts.odb: $(FLOW)/stamps/cts.sha
+	rm -f $(FLOW)/reports/5_*
+	FLOW_SDC='$(POST_SDC)' $(call layout_step,flow/cts.tcl,$(FLOW)/logs/5_cts.log)
+
+$(FLOW)/final.odb: $(FLOW)/stamps/route.sha
+	rm -f $(FLOW)/reports/6_*
+	FLOW_SDC='$(POST_SDC)' $(call layout_step,flow/route.tcl,$(FLOW)/logs/6_route.log)
+	@cat $(FLOW)/reports/6_route_summary.txt $(FLOW)/reports/6_route_timing.txt
+
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
+
+$(FLOW)/final.gds: $(FLOW)/stamps/gds.sha
+	$(KLAYOUT_PYTHON) flow/merge_gds.py $(FLOW)/final.def $@ > $(FLOW)/logs/7_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/7_gds.log; exit 1; }
+	@tail -n 1 $(FLOW)/logs/7_gds.log
+
+routed-image: $(FLOW)/final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final.def LAYOUT_IMAGE=$(FLOW)/routed_full.png \
+	  $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/routed_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/routed_image.log; exit 1; }
+	$(CONVERT) $(FLOW)/routed_full.png -resize 800x -colors 64 doc/images/routed.png
+
+# Clock reports, one session a corner. A report counts only with a section for every mode and a
+# passing result; one that misses stays beside the target as .new.
+clock-report-cts: $(foreach corner,$(CLOCK_CORNERS),$(FLOW)/reports/clock_5_cts_$(corner).txt)
+clock-report-route: $(foreach corner,$(CLOCK_CORNERS),$(FLOW)/reports/clock_final_$(corner).txt)
+
+# $(call clock_report,STAGE,CORNER)
+define clock_report
+	rm -f $@ $@.new
+	FLOW_SDC='$(POST_SDC)' CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$@.new CLOCK_MODES='$(CLOCK_MODES)' \
+	  $(call layout_step,scripts/clock_report.tcl,$(FLOW)/logs/clock_$(1)_$(2).log)
+	@for mode in $(CLOCK_MODES); do \
+	  grep -q "^section $$mode $(2) " $@.new || { echo "clock report: no section for $$mode at $(2)"; exit 1; }; \
+	done
+	@grep -q '^result: pass$$' $@.new || { echo "clock report: no passing result in $@.new"; exit 1; }
+	@mv $@.new $@ && cat $@
+endef
+
+$(FLOW)/reports/clock_5_cts_%.txt: $(FLOW)/5_cts.odb scripts/clock_report.tcl
+	$(call clock_report,5_cts,$*)
+
+$(FLOW)/reports/clock_final_%.txt: $(FLOW)/final.odb scripts/clock_report.tcl
+	$(call clock_report,final,$*)
+
+scan-test: $(FLOW)/final.v
+	$(MAKE) --no-print-directory -f tests/scan/Makefile FLOW=$(abspath $(FLOW))
+
 clean:
 	rm -rf $(BUILD)/*
