@@ -1080,8 +1080,13 @@ module tb_astoria_tae;
       run_clk_lo();
       run_dfe_clk();
       run_ring_clk();
-      run_scan_clk();
     join_none
+
+    // scan_clk only matters in shift; one run applies its period for the clock check
+    if (test_name == "workload")
+      fork
+        run_scan_clk();
+      join_none
 
     power_up();
     check_reset_values("after power-up");
