@@ -129,6 +129,8 @@ module tb_astoria_tae;
   ready_policy_t ready_policy = READY_RANDOM;
   bit            in_gap = 0;
   int            gap_cycles = 0;
+  bit            gap_probe = 0;
+  bit            gap_strobe = 0;
   longint        gap_start_ps;
   int            switches = 0;
   int            held_switches = 0;
@@ -560,7 +562,7 @@ module tb_astoria_tae;
 
     // strobe taken at the last rising edge; a new select reaches the mux at the next one
     switching = 0;
-    if (slot_strobe && now_ps() - half_ps > strobe_set_ps) begin
+    if (slot_strobe && !gap_strobe && now_ps() - half_ps > strobe_set_ps) begin
       slot_strobe = 0;
       strobes_taken++;
       switching = select_requested != east_on_lo;
@@ -574,10 +576,14 @@ module tb_astoria_tae;
       gap_cycles++;
       if (valid && gap_cycles <= SWITCH_CYCLES)
         fail($sformatf("timing_valid high %0d cycles after a clock switch", gap_cycles));
+      if (gap_strobe) begin
+        slot_strobe = 0;
+        gap_strobe = 0;
+      end
       if (!valid && (held || gap_cycles <= SWITCH_CYCLES)) begin
         if (word !== last_loaded)
           fail($sformatf("timing_word changed from %h to %h in a clock switch gap", last_loaded, word));
-        timing_ready = 0;
+        timing_ready = gap_probe;
         return;
       end
       if (valid)
@@ -615,8 +621,13 @@ module tb_astoria_tae;
       held_word = word;
     end
 
-    // the east ports follow the new clock after this edge
+    // the east ports follow the new clock after this edge; with gap_probe set, a strobe from edge S+1
+    // until the first new-clock cycle and a high timing_ready in the gap must both be ignored
     if (switching) begin
+      if (gap_probe) begin
+        slot_strobe = 1;
+        gap_strobe = 1;
+      end
       east_on_lo = select_requested;
       in_gap = 1;
       gap_cycles = 0;
@@ -781,12 +792,14 @@ module tb_astoria_tae;
     ready_policy = READY_LOW;
     check_configuration("after the switch to clk_hi");
     lo_skip = 1;
+    gap_probe = 1;
     write_register(CONTROL, 32'h3);
     wait_line(strobe_line(2) + 200 * lines_per_sample);
     if (switches != 3 || !east_on_lo)
       fail("no second switch to clk_lo at the third strobe");
     if (held_switches != 1)
       fail("no timing word waited across the third switch");
+    gap_probe = 0;
     ready_policy = READY_RANDOM;
     wait_line(strobe_line(2) + 2000 * lines_per_sample);
     check_configuration("after the second switch to clk_lo");
