@@ -212,15 +212,15 @@ module tae_butterfly #(
   end
 
   // block-floating-point shift and rounding
+  // Rounding half up as ((v >>> (S-1)) + 1) >>> 1 equals (v + 2^(S-1)) >>> S, and takes an
+  // incrementer after the shifter instead of an adder before it.
   function automatic logic [15:0] scale(input logic signed [18:0] value, input logic [2:0] amount);
-    logic signed [19:0] rounded;
+    logic signed [19:0] halved;
     logic signed [19:0] shifted;
-    rounded = 20'(value) + (amount == 3'd0 ? 20'sd0 : 20'sd1 <<< (amount - 3'd1));
-    shifted = rounded >>> amount;
-    if (shifted > 20'sd32767) begin
-      scale = 16'h7fff;
-    end else if (shifted < -20'sd32768) begin
-      scale = 16'h8000;
+    halved = 20'(value) >>> (amount == 3'd0 ? 3'd0 : amount - 3'd1);
+    shifted = amount == 3'd0 ? halved : (halved + 20'sd1) >>> 1;
+    if (shifted[19:15] != {5{shifted[19]}}) begin
+      scale = shifted[19] ? 16'h8000 : 16'h7fff;
     end else begin
       scale = shifted[15:0];
     end
