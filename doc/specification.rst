@@ -21,7 +21,9 @@ Units
 -----
 
 The sizing parameter ``BUTTERFLY_UNITS`` of ``astoria_tae`` sets the number
-of butterfly units. It is planned at 2 and accepted from 1 to 3.
+of butterfly units. It was planned at 2 and is accepted from 1 to 3. It is 1,
+the setting whose synthesized cell count (about 76,000) lies nearest the
+planned 82,000 instances; 2 units give about 94,000.
 
 .. list-table::
    :header-rows: 1
