@@ -48,5 +48,8 @@ a fanout of about 190 into the twiddle angle registers. The transform was
 then reworked to three twiddle multipliers a butterfly, as planned, with its
 angle computation pipelined.
 
-The counts were taken with the RTL of commit 72b5756 and the constraints of
+After that rework (commit d9a212b) synthesis gave 75,866 cells at 1 unit and
+94,051 at 2 units, so 1 unit stays nearest the planned size.
+
+The first counts were taken with the RTL of commit 72b5756 and the constraints of
 mode A, using the project's synthesis script.
