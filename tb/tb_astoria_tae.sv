@@ -77,8 +77,8 @@ module tb_astoria_tae;
     .reset_n       (ring_reset_n),
     .error_window  (ring_error_window),
     .error_certain (ring_error_certain),
-    .ring_in      (ring_in),
-    .ring_out     (ring_out)
+    .ring_in       (ring_in),
+    .ring_out      (ring_out)
   );
 
   // run settings
