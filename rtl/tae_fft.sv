@@ -626,13 +626,17 @@ module tae_fft #(
   int unsigned request_cycle;
   logic [31:0] pending_address [$];
   int unsigned pending_cycle [$];
+  logic reset_seen = 1'b0;
 
+  // The checks start once the local reset has acted, since before it the state is unknown in a
+  // four-state simulation.
   always @(posedge clock) begin
-    if (reset_local) begin
+    if (reset_local === 1'b1) begin
+      reset_seen <= 1'b1;
       request_cycle <= 0;
       pending_address.delete();
       pending_cycle.delete();
-    end else begin
+    end else if (reset_seen) begin
       if (fft_write_request != '0) begin
         assert (pending_address.size() != 0 && pending_address[0] == fft_write_address
                 && request_cycle - pending_cycle[0] <= 12)
