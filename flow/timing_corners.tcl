@@ -4,7 +4,7 @@
 set timing_corners {SS FF}
 
 proc open_corners {stage {corners {}}} {
-  global results timing_corners
+  global results timing_corners dont_use_cells
   if {![llength $corners]} {
     set corners $timing_corners
   }
@@ -14,13 +14,24 @@ proc open_corners {stage {corners {}}} {
     }
   }
   read_db $results/$stage.odb
-  set modes [read_constraints]
-  foreach mode $modes {
+
+  # The scenes are made before the constraints are read: behind the tree, the port budgets look
+  # up the clock arrivals of every scene as they are read.
+  set modes {}
+  foreach entry $::env(FLOW_SDC) {
+    lassign [split $entry =] mode file
+    set_mode $mode
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
     }
+    lappend modes $mode
+  }
+  foreach entry $::env(FLOW_SDC) {
+    lassign [split $entry =] mode file
+    read_sdc -mode $mode $file
   }
   set_mode [lindex $modes 0]
+  set_dont_use $dont_use_cells
   set_wire_values
   return $modes
 }
