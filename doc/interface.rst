@@ -165,7 +165,7 @@ the frame timer and the receiver take from the same source as the block.
      - Range
      - Use
    * - ``BUTTERFLY_UNITS``
-     - 2
+     - 1
      - 1 to 3
      - number of butterfly units, which sets the processing time
    * - ``RING_NODE``
