@@ -367,7 +367,9 @@ module tae_sequencer (
     end
 
   // frequency error 65536 h + trunc(phi' 4096 / (4096 + L)), phi' = phi - 16 h L in 16 bits
+  logic [8:0] prefix_selected;
   logic [8:0] prefix;
+  logic [15:0] rotation;
   logic [15:0] phase;
   logic [15:0] corrected;
   logic negative;
@@ -380,7 +382,23 @@ module tae_sequencer (
   logic signed [48:0] phase_re;
   logic signed [48:0] phase_im;
 
-  assign prefix = prefix_lengths[9 * queue_index[0] +: 9];
+  always_comb begin
+    prefix_selected = '0;
+    for (int l = 0; l < 14; l++)
+      if (queue_index[0] == 4'(l))
+        prefix_selected = prefix_lengths[9 * l +: 9];
+  end
+
+  // prefix of the symbol in work and its rotation 16 h L, both settled while the phase passes run
+  always_ff @(posedge clock) begin
+    prefix <= prefix_selected;
+    case (winner)
+      2'd0: rotation <= {3'b000, prefix, 4'b0000};
+      2'd2: rotation <= -{3'b000, prefix, 4'b0000};
+      default: rotation <= '0;
+    endcase
+  end
+
   assign angle_re = phase_re;
   assign angle_im = phase_im;
 
@@ -493,11 +511,7 @@ module tae_sequencer (
             state <= CORRECT;
           end
         CORRECT: begin
-          case (winner)
-            2'd0: corrected <= phase + {3'b000, prefix, 4'b0000};
-            2'd2: corrected <= phase - {3'b000, prefix, 4'b0000};
-            default: corrected <= phase;
-          endcase
+          corrected <= phase + rotation;
           state <= SCALE;
         end
         SCALE: begin
