@@ -93,6 +93,23 @@ module tae_sequencer (
     return hypothesis == 2'd0 ? 2'b11 : (hypothesis == 2'd2 ? 2'b01 : 2'b00);
   endfunction
 
+  // a compare of two scores from byte compares merged in a tree, which keeps it short also
+  // where synthesis builds it for area
+  function automatic logic larger(input logic [63:0] a, input logic [63:0] b);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    for (int i = 0; i < 8; i++) begin
+      greater[i] = a[8 * i +: 8] > b[8 * i +: 8];
+      equal[i] = a[8 * i +: 8] == b[8 * i +: 8];
+    end
+    for (int width = 1; width < 8; width *= 2)
+      for (int i = 0; i < 8; i += 2 * width) begin
+        greater[i] = greater[i + width] || equal[i + width] && greater[i];
+        equal[i] = equal[i + width] && equal[i];
+      end
+    return greater[0];
+  endfunction
+
   function automatic logic signed [23:0] saturate24(input logic signed [24:0] value);
     if (value > 25'sd8388607)
       return 24'sd8388607;
@@ -297,6 +314,8 @@ module tae_sequencer (
   logic score_combine;
   logic [63:0] first_score [3];
   logic signed [17:0] first_delay [3];
+  logic [63:0] score_first;
+  logic signed [17:0] score_first_delay;
   logic [64:0] score_sum;
   logic second_larger;
   logic [64:0] best_sum;
@@ -319,6 +338,21 @@ module tae_sequencer (
       score_hypothesis <= hypothesis;
       // delay in 1/64 sample: the first path as a signed 11-bit index
       score_delay <= (18'($signed(first_path)) <<< 6) + 18'($signed(fraction));
+      // antenna 0's score of this hypothesis was stored during an earlier detection
+      case (hypothesis)
+        2'd0: begin
+          score_first <= first_score[0];
+          score_first_delay <= first_delay[0];
+        end
+        2'd1: begin
+          score_first <= first_score[1];
+          score_first_delay <= first_delay[1];
+        end
+        default: begin
+          score_first <= first_score[2];
+          score_first_delay <= first_delay[2];
+        end
+      endcase
     end else if (score_busy) begin
       if (score_count != '0) begin
         score_count <= score_count - 5'd1;
@@ -328,8 +362,8 @@ module tae_sequencer (
         first_delay[score_hypothesis] <= score_delay;
         score_busy <= 1'b0;
       end else if (!score_combine) begin
-        score_sum <= 65'(first_score[score_hypothesis]) + 65'(score_value);
-        second_larger <= score_value > first_score[score_hypothesis];
+        score_sum <= 65'(score_first) + 65'(score_value);
+        second_larger <= larger(score_value, score_first);
         score_combine <= 1'b1;
       end else begin
         // ties go to shift 0, then -1, then +1
@@ -337,7 +371,7 @@ module tae_sequencer (
             || score_sum > best_sum) begin
           best_sum <= score_sum;
           best_hypothesis <= score_hypothesis;
-          best_delay <= second_larger ? score_delay : first_delay[score_hypothesis];
+          best_delay <= second_larger ? score_delay : score_first_delay;
         end
         score_busy <= 1'b0;
       end
