@@ -381,12 +381,17 @@ module tae_sequencer (
   logic [1:0] estimate_valid;
   logic [7:0] estimate_slot;
   logic [3:0] estimate_index;
+  logic [7:0] estimate_next_slot;
 
-  always_comb
+  // settled long before the decision, since the estimate and the head of the queue change only
+  // at the end of a symbol
+  always_ff @(posedge clock) begin
+    estimate_next_slot <= next_slot(estimate_slot, slots_per_frame);
     if (queue_index[0] == '0)
-      follows = estimate_index == LAST_INDEX && next_slot(estimate_slot, slots_per_frame) == queue_slot[0];
+      follows <= estimate_index == LAST_INDEX && estimate_next_slot == queue_slot[0];
     else
-      follows = estimate_index == queue_index[0] - 4'd1 && estimate_slot == queue_slot[0];
+      follows <= estimate_index == queue_index[0] - 4'd1 && estimate_slot == queue_slot[0];
+  end
 
   always_ff @(posedge clock)
     if (reset_local || switching)
