@@ -32,6 +32,16 @@ module tae_detector (
     return {1'b0, word[8]} + word[7:6] + word[5:4] + word[3:2] + word[1:0];
   endfunction
 
+  // power comparisons byte by byte; the bytes are compared side by side and only their results
+  // ripple, which keeps a compare short also where synthesis builds it for area
+  function automatic logic greater(input logic [31:0] a, input logic [31:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 4; i++)
+      result = a[8 * i +: 8] > b[8 * i +: 8] || a[8 * i +: 8] == b[8 * i +: 8] && result;
+    return result;
+  endfunction
+
   typedef enum logic [3:0] {
     IDLE,
     SCAN,
@@ -192,11 +202,11 @@ module tae_detector (
       best_word_valid <= pair_valid;
     end
     for (int q = 0; q < 2; q++) begin
-      pair_lane[q] <= power[2 * q + 1] > power[2 * q];
-      pair_power[q] <= power[2 * q + 1] > power[2 * q] ? power[2 * q + 1] : power[2 * q];
+      pair_lane[q] <= greater(power[2 * q + 1], power[2 * q]);
+      pair_power[q] <= greater(power[2 * q + 1], power[2 * q]) ? power[2 * q + 1] : power[2 * q];
     end
     pair_index <= power_index;
-    if (pair_power[1] > pair_power[0]) begin
+    if (greater(pair_power[1], pair_power[0])) begin
       best_word_power <= pair_power[1];
       best_word_position <= {pair_index, 1'b1, pair_lane[1]};
     end else begin
@@ -209,7 +219,7 @@ module tae_detector (
     if (start && state == IDLE) begin
       peak_power <= '0;
       peak_index <= '0;
-    end else if (best_word_valid && best_word_power > peak_power) begin
+    end else if (best_word_valid && greater(best_word_power, peak_power)) begin
       peak_power <= best_word_power;
       peak_index <= best_word_position;
     end
