@@ -224,19 +224,21 @@ module tae_detector (
       peak_index <= best_word_position;
     end
 
-  // threshold product T P(peak) by shift and add
-  logic [39:0] threshold_power;
+  // threshold product less one, T P(peak) - 1, by shift and add from all ones. 256 P >= T P(peak)
+  // holds where P exceeds bits 39:8 of it, and for every P where the product is 0, which leaves
+  // bit 39 set.
+  logic [39:0] threshold_limit;
   logic [39:0] threshold_addend;
   logic [7:0] threshold_bits;
 
   always_ff @(posedge clock)
     if (state == SCAN_DRAIN) begin
-      threshold_power <= '0;
+      threshold_limit <= '1;
       threshold_addend <= 40'(peak_power);
       threshold_bits <= search_threshold;
     end else if (state == THRESHOLD) begin
       if (threshold_bits[0])
-        threshold_power <= threshold_power + threshold_addend;
+        threshold_limit <= threshold_limit + threshold_addend;
       threshold_addend <= threshold_addend << 1;
       threshold_bits <= threshold_bits >> 1;
     end
@@ -312,8 +314,8 @@ module tae_detector (
       offset = $signed(power_offset) + 12'(m);
       flag_power[m + 2] <= power[m];
       flag_window[m] <= offset >= 12'sd1 && offset <= $signed(12'(search_window) + 12'd1);
-      flag_hit[m] <= {power[m], 8'd0} >= threshold_power;
-      flag_rising[m] <= power[m] > (m == 0 ? previous_power[1] : power[m - 1]);
+      flag_hit[m] <= threshold_limit[39] || greater(power[m], threshold_limit[39:8]);
+      flag_rising[m] <= greater(power[m], m == 0 ? previous_power[1] : power[m - 1]);
     end
   end
 

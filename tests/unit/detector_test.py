@@ -146,6 +146,13 @@ def profiles(rng):
         place(p, delay, amplitude)
     cases.append((p, 64, 10))
 
+    # 256 P(t) just under T P(peak), once with the upper half of P(t) at that of the limit and once
+    # one below the limit, then at it
+    p = noise(rng, 10)
+    for delay, amplitude in ((480, (9999, 0)), (490, (10000, 0)), (495, (10001, 0)), (500, (20000, 1))):
+        place(p, delay, amplitude)
+    cases.append((p, 64, 64))
+
     # random profiles
     for _ in range(4):
         p = noise(rng, int(rng.integers(100, 32768)))
