@@ -85,6 +85,7 @@ foreach name {u_core_clock.u_high_gate.u_cell u_core_clock.u_low_gate.u_cell u_c
 # clock roots
 # The core clock mux and the test overrides of the dfe and ring roots go to the band's south edge,
 # right above the clock pins in the south gap, so that the trees start from the centre of the core.
+# The small cells between the mux's own registers and gates go with them.
 set pin_box [[$block findBTerm clk_hi] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core_box [$block getCoreArea]
@@ -95,10 +96,29 @@ foreach inst [$block getInsts] {
     set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
   }
 }
+set root_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(core|dfe|ring)_clock\.} [$inst getName]]} {
-    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / 2}] $band_y
+    lappend root_cells $inst
   }
+}
+set glue {}
+foreach inst $root_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[lsearch -exact $root_cells $cell] < 0 && ![is_register $cell] && [llength [$cell getITerms]] <= 6} {
+        lappend glue $cell
+      }
+    }
+  }
+}
+foreach inst [concat $root_cells [lsort -unique $glue]] {
+  $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / 2}] $band_y
 }
 
 # timing-word output registers
@@ -149,6 +169,31 @@ foreach size {4 6f 8 12f 16f} {
 set cts_max_skew 50
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+
+# The builder balances the mux's own registers with the core by buffers ahead of the mux, which
+# delay the core and put the gates' enables late. These buffers are taken out again: the mux
+# registers are clocked straight from their ports, and their paths into the core are bounded
+# crossings.
+set premux_buffers {}
+foreach port {clk_hi clk_lo} {
+  set level [list [[$block findBTerm $port] getNet]]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst]} {
+          lappend premux_buffers [$inst getName]
+          lappend next [[output_pin $inst] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+}
+if {[llength $premux_buffers]} {
+  remove_buffers $premux_buffers
+}
 
 # SRAM clocks on the tree
 # Each macro gets a copy of the leaf cell that clocks most of its pin-side registers, fed from the
@@ -261,8 +306,9 @@ set sram_miss [tcl::mathfunc::max 0 {*}[lmap choice $best {lindex $choice 0}]]
 # A feeder buffer beside a driver of the core tree sends the clock across the core to a trunk
 # buffer beside the output registers, which drives one buffer for each group of at most 32 of
 # them along the edge. The feeder sits on the latest net of the tree for which the registers still
-# arrive within the early target at the slow corner, tried from the latest down.
-set output_target 290
+# arrive within the early target at the slow corner, tried from the latest down. The branch aims a
+# few ps inside the 290 ps budget, since the timing repair that follows moves arrivals a little.
+set output_target 285
 set feeder_master BUFx16f_ASAP7_75t_SL
 set trunk_master BUFx12f_ASAP7_75t_SL
 set group_master BUFx8_ASAP7_75t_SL
