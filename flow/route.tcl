@@ -10,7 +10,7 @@ set hold_margin 5.0
 # Signals keep to the layers that the settings give them, M2 to M7, below the M8 and M9 grid.
 # Without -allow_congestion, global routing stops on overflow, and the stage stops with it.
 proc route_globally {report} {
-  if {[catch {global_route -congestion_report_file $report} message]} {
+  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
     puts "route: global routing failed, so the layout is not routed in detail: $message"
     puts "route: congestion is reported in $report"
     error "route: global routing failed"
@@ -54,6 +54,7 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 report_corners 6_route $modes
 set summary [open $reports/6_route_summary.txt w]
+puts $summary "global routing overflow 0 (global routing stops the stage on any)"
 puts $summary "router violations $violations"
 close $summary
 puts "route: $violations violations after detailed routing"
