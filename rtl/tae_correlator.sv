@@ -546,12 +546,12 @@ module tae_correlator (
 
   // checks
   for (genvar b = 0; b < 4; b++) begin : g_checks
-    estimate_read_write_apart: assert property (@(posedge clock) disable iff (reset_local)
+    estimate_read_write_apart: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
       !(correlator_read_request[b] && correlator_read_buffer[3 * b +: 3] == ESTIMATE
         && correlator_write_request[b] && correlator_write_buffer[3 * b +: 3] == ESTIMATE));
   end
 
-  read_data_arrives: assert property (@(posedge clock) disable iff (reset_local)
+  read_data_arrives: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     fetch_valid[3] |-> (read_valid & fetch_select) != '0);
 
 endmodule

@@ -568,10 +568,10 @@ module tae_detector (
     endcase
 
   // checks
-  read_data_arrives: assert property (@(posedge clock) disable iff (reset_local)
+  read_data_arrives: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     fetch_valid[3] |-> (read_valid & fetch_select) != '0);
 
-  path_found_by_the_peak: assert property (@(posedge clock) disable iff (reset_local)
+  path_found_by_the_peak: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     state == SPREAD |-> path_stopped);
 
 endmodule

@@ -737,31 +737,31 @@ module tae_sequencer (
   assign detector_clock_enable = reset || reset_local || detector_state || detector_drain != '0;
 
   // checks: the units run one after another, each done answers the start in work
-  one_start_at_a_time: assert property (@(posedge clock) disable iff (reset_local)
+  one_start_at_a_time: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     $onehot0({fft_start, correlator_start, detector_start, angle_start}));
 
-  fft_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local)
+  fft_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     fft_done |-> fft_state && waiting && !fft_start);
 
-  correlator_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local)
+  correlator_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     correlator_done |-> correlator_state && waiting && !correlator_start);
 
-  detector_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local)
+  detector_done_while_waiting: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     detector_done || angle_done |-> detector_state && waiting && !detector_start && !angle_start);
 
-  fft_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local)
+  fft_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     fft_start |-> $past(fft_clock_enable) && $past(fft_clock_enable, 2));
 
-  correlator_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local)
+  correlator_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     correlator_start |-> $past(correlator_clock_enable) && $past(correlator_clock_enable, 2));
 
-  detector_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local)
+  detector_start_after_clock_lead: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     detector_start || angle_start |-> $past(detector_clock_enable) && $past(detector_clock_enable, 2));
 
-  score_before_next_detection: assert property (@(posedge clock) disable iff (reset_local)
+  score_before_next_detection: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     score_load |-> !score_busy);
 
-  queue_holds_two: assert property (@(posedge clock) disable iff (reset_local)
+  queue_holds_two: assert property (@(posedge clock) disable iff (reset_local !== 1'b0)
     symbol_ready |-> queue_count != 2'd2 || pop);
 
 endmodule
