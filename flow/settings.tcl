@@ -106,4 +106,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.72
 set place_seed 7
-set setup_margin 0.0
+# Repair aims 50 ps past the period at placement, because the tree, skew and routing take
+# 30 to 60 ps that ideal clocks don't show.
+set setup_margin 50.0
