@@ -29,6 +29,9 @@ def main():
     technology.load(str(platform / "KLayout" / "asap7.lyt"))
     options = technology.load_layout_options
     lef_dir = platform / "lef"
+    # placement blockages and regions are no drawn layers
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
     options.lefdef_config.lef_files = [str(lef_dir / name) for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
