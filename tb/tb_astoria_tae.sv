@@ -227,7 +227,7 @@ module tb_astoria_tae;
       "workload", "core_reset", "dfe_reset", "ready_low": return "mode_a";
       "ring_reset", "ring_collision": return "no_reference";
       "mode_b", "clock_switch": return "mode_b";
-      "offset_bin", "symbol0", "strobe_late": return name;
+      "offset_bin", "symbol0", "strobe_late", "early_path": return name;
       "burst": return "burst_1unit";
       default: return "";
     endcase
@@ -352,6 +352,36 @@ module tb_astoria_tae;
         break;
       write_register(case_config[k][7:0], case_config[k + 1]);
     end
+  endtask
+
+  // a pattern of its own in every writable register, and then its complement, each read back once all are
+  // written; enable stays clear so that no symbol is taken, and the values read before are restored after
+  function automatic logic [31:0] sweep_pattern(logic [7:0] address, int phase);
+    logic [31:0] pattern;
+    pattern = {address ^ 8'h3C, 8'h96, 16'hB6E2 ^ (16'(address) << 3)};
+    if (phase != 0)
+      pattern = ~pattern;
+    if (address == CONTROL)
+      pattern[0] = 1'b0;
+    return pattern;
+  endfunction
+
+  task automatic register_sweep();
+    logic [31:0] saved [64];
+    for (int a = 0; a < 64; a++)
+      if (register_writable(8'(a)))
+        read_register(8'(a), saved[a]);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int a = 0; a < 64; a++)
+        if (register_writable(8'(a)))
+          write_register(8'(a), sweep_pattern(8'(a), phase));
+      for (int a = 0; a < 64; a++)
+        if (register_writable(8'(a)))
+          expect_register(8'(a), shadow[a], 32'hFFFF_FFFF, $sformatf("register sweep %0d", phase));
+    end
+    for (int a = 0; a < 64; a++)
+      if (register_writable(8'(a)))
+        write_register(8'(a), saved[a]);
   endtask
 
   // resets
@@ -889,6 +919,42 @@ module tb_astoria_tae;
     check_configuration("after a dfe reset");
   endtask
 
+  // A minimum core reset whose drop window holds the start of slot 1's symbol 0, with the slot strobe moved
+  // to 20 lines after that start. The dropped start leaves the strobe without a symbol 0, so the slot stays
+  // at index 13, and no symbol is decided although symbol 0 is made a reference symbol at once. A FIFO side
+  // that did not restart would pass the start on, and the symbol would be taken. The fall comes lead ns
+  // after the dfe edge that takes the line before the start.
+  task automatic core_reset_at_symbol_start(realtime lead);
+    int start_line;
+    logic [31:0] read_data;
+    start_line = strobe_line(1);
+    while (start_line < line_count && !sample_lines[start_line][65])
+      start_line++;
+    if (start_line >= line_count || line_taken >= strobe_line(1) - 4)
+      fail("core reset at a symbol start: no start after strobe 1, or too late to move the strobe");
+    strobe_lines[1] = 32'(start_line + 20 * lines_per_sample);
+
+    do begin
+      @(posedge dfe_clk);
+      #0.1;
+    end while (line_taken < start_line - lines_per_sample);
+    #(lead - 0.1);
+    core_reset_assert();
+    #(CORE_RESET_WIDTH);
+    core_reset_release();
+
+    access_after_reset(COMMAND_READ, IDENTITY, 32'd0, read_data);
+    write_register(REFERENCE, 32'h1);
+    for (int k = 16; k < 64; k += 2) begin
+      if (case_config[k] == 32'hFFFF_FFFF)
+        break;
+      if (case_config[k][7:0] != SLOT && case_config[k][7:0] != REFERENCE)
+        write_register(case_config[k][7:0], case_config[k + 1]);
+    end
+    if (line_taken >= start_line + int'(shadow[PREFIX]) * lines_per_sample)
+      fail("core reset at a symbol start: reconfiguration not finished before the symbol's decision");
+  endtask
+
   // the reset catches a request after the node took it; the next request goes in the first cycle after
   task automatic ring_reset_with_pending(logic [1:0] command, logic [7:0] address, logic [31:0] data, int parity,
                                          logic [7:0] follow_address);
@@ -929,6 +995,7 @@ module tb_astoria_tae;
   endtask
 
   task automatic scenario_ring_reset();
+    core_reset_at_symbol_start(2.0 * DFE_HALF - 0.3);
     wait_line(strobe_line(1) + 500 * lines_per_sample);
     write_register(PREFIX + 10, 32'h101);
     write_register(PREFIX + 11, 32'h0B2);
@@ -988,6 +1055,7 @@ module tb_astoria_tae;
   endtask
 
   task automatic scenario_ring_collision();
+    core_reset_at_symbol_start(0.3);
     wait_line(strobe_line(1) + 500 * lines_per_sample);
     write_register(PREFIX + 10, 32'h111);
     write_register(PREFIX + 11, 32'h122);
@@ -1011,6 +1079,8 @@ module tb_astoria_tae;
     write_read_only(CYCLES, 32'h0000_FFFF);
     expect_register(IDENTITY, IDENTITY_VALUE, 32'hFFFF_FFFF, "after a write to IDENTITY");
     check_configuration("after collisions");
+    register_sweep();
+    check_configuration("after the register sweep");
   endtask
 
   // after the case: requests during a core reset are refused, and nothing they asked for is done
