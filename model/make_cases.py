@@ -36,7 +36,7 @@ class Case:
         self.snr_db = 10.0
         self.level = 3000.0
         self.strobe_offset = -40
-        self.echo = None
+        self.early_paths = []
         self.extra_writes = []
         self.seed = 1
         self.data_seed = None
@@ -65,8 +65,7 @@ class Case:
         return numbers
 
     # the same symbols again, earlier by a whole number of samples, with their own fraction and gain
-    def early_path(self, symbols):
-        advance, gain, fraction = self.echo
+    def early_path(self, symbols, advance, gain, fraction):
         data_rng = np.random.default_rng(self.seed if self.data_seed is None else self.data_seed)
         signal, _ = transmit(symbols, LEAD, TAIL, fraction, data_rng, self.sequence_id)
         return gain * np.concatenate([signal[advance:], np.zeros(advance, dtype=complex)])
@@ -79,8 +78,8 @@ class Case:
             for index in range(self.symbols):
                 symbols.append((slot_number, index, self.prefix[index], bool(self.mask >> index & 1)))
         signal, starts = transmit(symbols, LEAD, TAIL, self.fraction, data_rng, self.sequence_id)
-        if self.echo is not None:
-            signal = signal + self.early_path(symbols)
+        for advance, gain, fraction in self.early_paths:
+            signal = signal + self.early_path(symbols, advance, gain, fraction)
         antennas = receive(signal, self.delay, self.offset, self.gains, self.snr_db, self.level, rng)
 
         samples = len(signal)
@@ -134,8 +133,11 @@ CASES = [
     Case("burst_1unit", seed=16, slots=2, symbols=4, mask=0xF, delay=12, fraction=0.1,
          offset=-0.1, sequence_id=0x3FF),
     Case("no_reference", seed=17, slots=2, mask=0x0, delay=25, extra_writes=[(TIMING, 0x00000500)]),
-    Case("early_path", seed=18, slots=1, symbols=2, mask=0x3, delay=100, fraction=0.2, echo=(48, 0.7, 0.0),
-         level=2.0, sequence_id=0x1A5, extra_writes=[(DETECT, 0x3040)]),
+    # the gain of the path 48 samples ahead puts its power 0.1% under the threshold in the detection that
+    # gives the word's delay
+    Case("early_path", seed=18, slots=1, symbols=2, mask=0x3, delay=100, fraction=0.2,
+         early_paths=[(48, 0.454, 0.0), (36, 0.7, 0.0)], level=2.0, sequence_id=0x1A5,
+         extra_writes=[(DETECT, 0x3040)]),
 ]
 
 
@@ -154,8 +156,8 @@ def describe(case, model, samples, lines):
             f"delay {case.delay + case.fraction} samples, offset {case.offset} subcarrier, "
             f"snr {case.snr_db} dB, level {case.level}",
             f"strobe {case.strobe_offset:+d} samples from each slot's symbol 0 start",
-            *([f"early path {case.echo[0]} samples ahead, gain {case.echo[1]}, fraction {case.echo[2]}"]
-              if case.echo is not None else []),
+            *[f"early path {advance} samples ahead, gain {gain}, fraction {fraction}"
+              for advance, gain, fraction in case.early_paths],
             f"samples {samples}, lines {lines}, seed {case.seed}",
             "register writes: " + ", ".join(f"{NAMES.get(a, f'PREFIX_{a - PREFIX_BASE}')}=0x{d:08X}"
                                             for a, d in case.writes()),
