@@ -5,8 +5,10 @@ set modes [open_stage 3_grid]
 # ports
 buffer_ports
 
-# global placement
+# global placement, scan chains by location, then placement again with the chains
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 detailed_placement
