@@ -321,12 +321,13 @@ proc place_at_centre {inst pins} {
   $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $inst setPlacementStatus PLACED
 }
+# A net never shares its driver's name, since a netlist can't hold both under one name.
 set feeder [odb::dbInst_create $block [$db findMaster $feeder_master] output_clock_feeder]
-set feeder_net [odb::dbNet_create $block output_clock_feeder]
+set feeder_net [odb::dbNet_create $block output_clock_feeder_net]
 $feeder_net setSigType CLOCK
 [$feeder findITerm Y] connect $feeder_net
 set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] output_clock_trunk]
-set trunk_net [odb::dbNet_create $block output_clock_trunk]
+set trunk_net [odb::dbNet_create $block output_clock_trunk_net]
 $trunk_net setSigType CLOCK
 [$trunk findITerm A] connect $feeder_net
 [$trunk findITerm Y] connect $trunk_net
@@ -336,7 +337,7 @@ set group 0
 for {set i 0} {$i < [llength $output_clock_pins]} {incr i 32} {
   set pins [lrange $output_clock_pins $i [expr {$i + 31}]]
   set buffer [odb::dbInst_create $block [$db findMaster $group_master] output_clock_$group]
-  set net [odb::dbNet_create $block output_clock_$group]
+  set net [odb::dbNet_create $block output_clock_${group}_net]
   $net setSigType CLOCK
   place_at_centre $buffer $pins
   [$buffer findITerm A] connect $trunk_net

@@ -444,7 +444,7 @@ proc scan_stitch::stitch {} {
   $root setLocation [$box xMin] [[$scan_stitch::block getCoreArea] yMin]
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $enable_port_net
-  set enable_net [odb::dbNet_create $scan_stitch::block scan_enable_root]
+  set enable_net [odb::dbNet_create $scan_stitch::block scan_enable_root_net]
   [$root findITerm Y] connect $enable_net
   set enable_loads {}
   foreach iterm $scan_stitch::enable_leaves {
@@ -460,7 +460,7 @@ proc scan_stitch::stitch {} {
     foreach cluster [scan_stitch::bisect $enable_loads $scan_stitch::fanout_limit] {
       set name "scan_enable_tree_${level}_$group"
       set buffer [odb::dbInst_create $scan_stitch::block $enable_master $name]
-      set net [odb::dbNet_create $scan_stitch::block $name]
+      set net [odb::dbNet_create $scan_stitch::block ${name}_net]
       set xs [lmap item $cluster {lindex $item 0}]
       set ys [lmap item $cluster {lindex $item 1}]
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
