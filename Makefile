@@ -171,3 +171,29 @@ scan-test: $(FLOW)/final.v
 
 clean:
 	rm -rf $(BUILD)/*
+
+# continuous integration, the README's test command
+# Each step stops the run on a failure. The flow runs through routing and the GDS, and the
+# routed check fails on overflow, router violations or negative slack that the pending list
+# does not give.
+.PHONY: ci unit check-route
+
+unit:
+	$(MAKE) --no-print-directory -f tests/Makefile
+	UNITS="1 2 3" scripts/run_unit_fft.sh
+	$(PYTHON) tests/unit/correlator_test.py
+	$(PYTHON) tests/unit/detector_test.py
+	$(PYTHON) tests/unit/sequencer_test.py
+
+check-route: $(FLOW)/final.odb
+	$(PYTHON) scripts/check_route.py --summary $(FLOW)/reports/6_route_summary.txt \
+	  --timing $(FLOW)/reports/6_route_timing.txt --pending signoff/pending
+
+ci:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory gds check-route scan-test
