@@ -1,7 +1,7 @@
-# gatesyn tools/synth.tcl -files LIST -sdc SDC -netlist FILE -reports DIR [-top NAME] [-parameters {NAME VALUE ..}]
+# gatesyn tools/synth.tcl -files LIST -sdc SDC -netlist FILE -reports DIR [-top NAME] [-parameters {NAME VALUE ..}] [-stages DIR]
 set options [dict create -top astoria_tae -parameters {}]
 foreach {key value} $argv {
-  if {$key ni {-top -files -sdc -netlist -reports -parameters}} {
+  if {$key ni {-top -files -sdc -netlist -reports -parameters -stages}} {
     error "synth.tcl: unknown option $key"
   }
   dict set options $key $value
@@ -69,7 +69,14 @@ if {[llength $kept]} {
 puts "synth.tcl: [llength $kept] hand-placed clock cells kept"
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
-synthesize
+
+# inner stages for the equivalence check, which leave the netlist as it is
+set stage_options {}
+if {[dict exists $options -stages]} {
+  file delete -force [dict get $options -stages]
+  lappend stage_options -stages [dict get $options -stages]
+}
+synthesize {*}$stage_options
 
 # results
 report_results > $reports/synth_results.txt
