@@ -100,6 +100,38 @@ placed-image: $(FLOW)/4_place.odb
 	  || { tail -n 20 $(FLOW)/logs/placed_image.log; exit 1; }
 	$(CONVERT) $(FLOW)/placed_full.png -resize 800x -colors 64 doc/images/placed.png
 
+# checks of the latest layout
+# LAYOUT_DB is the database of the last stage that the flow has written, and LAYOUT_DEF the DEF
+# written beside it. The checks read what is there and do not run the flow.
+LAYOUT_DB ?= $(lastword $(wildcard $(FLOW)/4_place.odb $(FLOW)/5_cts.odb $(FLOW)/final.odb))
+LAYOUT_DEF ?= $(LAYOUT_DB:.odb=.def)
+LAYOUT_SPEF ?= $(wildcard $(LAYOUT_DB:.odb=.spef))
+LAYOUT_CLOCK_TREE ?= $(if $(filter %/4_place.odb,$(LAYOUT_DB)),0,1)
+REPORTS := $(BUILD)/reports
+CROSSING_MODES ?= mode_a mode_b shift
+SLVT_LIMIT ?= 32
+
+.PHONY: equivalence equivalence-synth gray-report vt-share
+
+equivalence:
+	@$(call equivalence,$(LAYOUT_DB),$(FLOW)/1_synth_stages,$(BUILD)/equivalence/$(basename $(notdir $(LAYOUT_DB))),$(filter %.sv,$(FLOW_RTL)),rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
+
+equivalence-synth:
+	@$(call equivalence,$(FLOW)/1_synth.v,$(FLOW)/1_synth_stages,$(BUILD)/equivalence/1_synth,$(filter %.sv,$(FLOW_RTL)),rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
+
+gray-report:
+	@mkdir -p $(REPORTS)
+	@status=0; for mode in $(CROSSING_MODES); do \
+	  LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) CLOCK_TREE_BUILT=$(LAYOUT_CLOCK_TREE) CROSSING_MODE=$$mode \
+	    REPORT_DIR=$(REPORTS) $(OPENROAD) -no_init -exit scripts/gray_report.tcl > $(REPORTS)/gray_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep '^gray_report' $(REPORTS)/gray_$$mode.log || tail -n 20 $(REPORTS)/gray_$$mode.log; \
+	done; exit $$status
+
+vt-share:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF) --limit $(SLVT_LIMIT) --report $(REPORTS)/vt_share_$(basename $(notdir $(LAYOUT_DEF))).txt
+
 # stages after placement
 # The clock tree and routing stages read the shift constraints too, so that scan_clk's tree is
 # balanced with the three roots and shift hold is repaired with the functional modes.
