@@ -6,9 +6,3 @@ set select_source [get_pins {u_sequencer.mux_select*/CLK}]
 set select_high_stage [get_pins {u_core_clock.u_high_sync.stage1_reg*1*/D}]
 set_max_delay 600 -ignore_clock_latency -from $select_source -to $select_high_stage
 set_false_path -hold -from $select_source -to $select_high_stage
-
-# clk_lo gate's enable, which the clk_hi side waits on before it opens
-set low_enable [get_pins {u_core_clock.low_enable_reg*/CLK}]
-set low_enable_stage [get_pins {u_core_clock.u_high_sync.stage1_reg*0*/D}]
-set_max_delay 600 -ignore_clock_latency -from $low_enable -to $low_enable_stage
-set_false_path -hold -from $low_enable -to $low_enable_stage

@@ -6,9 +6,3 @@ set select_source [get_pins {u_sequencer.mux_select*/CLK}]
 set select_low_stage [get_pins {u_core_clock.u_low_sync.stage1_reg*1*/D}]
 set_max_delay 600 -ignore_clock_latency -from $select_source -to $select_low_stage
 set_false_path -hold -from $select_source -to $select_low_stage
-
-# clk_hi gate's enable, which the clk_lo side waits on before it opens
-set high_enable [get_pins {u_core_clock.high_enable_reg*/CLK}]
-set high_enable_stage [get_pins {u_core_clock.u_low_sync.stage1_reg*0*/D}]
-set_max_delay 600 -ignore_clock_latency -from $high_enable -to $high_enable_stage
-set_false_path -hold -from $high_enable -to $high_enable_stage

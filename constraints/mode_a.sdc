@@ -10,3 +10,4 @@ source constraints/ports_south.tcl
 source constraints/crossings_dfe.tcl
 source constraints/crossings_ring.tcl
 source constraints/crossings_clk_lo.tcl
+source constraints/crossings_clk_lo_enable.tcl

@@ -10,3 +10,4 @@ source constraints/ports_south.tcl
 source constraints/crossings_dfe.tcl
 source constraints/crossings_ring.tcl
 source constraints/crossings_clk_hi.tcl
+source constraints/crossings_clk_hi_enable.tcl
