@@ -651,9 +651,10 @@ Every crossing is bounded by ``set_max_delay 600 -ignore_clock_latency`` with
 ends are on different clocks. In shift every domain runs on ``scan_clk``, and
 in each functional mode one of the clock select's synchronizers is on the
 core's own clock, so those paths keep ordinary setup and hold checks and no
-false path falls inside one clock. The Gray pointer report still holds their
-datapath to 600 ps in every mode. No clock group is declared, because a group
-would override the bounds.
+false path falls inside one clock. The Gray pointer report holds every
+bounded crossing to 600 ps of datapath in each mode, and a crossing's wires
+and logic are the same in every mode. No clock group is declared, because a
+group would override the bounds.
 
 Capture
 -------
