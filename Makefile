@@ -207,7 +207,8 @@ clean:
 # continuous integration, the README's test command
 # Each step stops the run on a failure. The flow runs through routing and the GDS, and the
 # routed check fails on overflow, router violations or negative slack that the pending list
-# does not give.
+# does not give. The crossing, threshold-voltage and equivalence checks read the routed
+# database.
 .PHONY: ci unit check-route
 
 unit:
@@ -228,4 +229,5 @@ ci:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory gds check-route scan-test
+	$(MAKE) --no-print-directory gds check-route scan-test clock-report-route
+	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb
