@@ -1,4 +1,4 @@
-# own simulations: make -f tests/Makefile [clock_mux|reset]
+# own simulations: make -f tests/Makefile [clock_mux|reset|burst]
 
 THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
 ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
@@ -15,7 +15,7 @@ CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
 MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-TESTS := clock_mux reset
+TESTS := clock_mux reset burst
 
 .PHONY: all $(TESTS) check-tools
 
@@ -53,3 +53,17 @@ clock_mux: check-tools $(CELLS)
 
 reset: check-tools $(CELLS)
 	$(call run_test,reset,tb_reset,$(RESET_SOURCES) $(MACRO_MODELS),RESET PASS)
+
+# The top-level testbench on the four-symbol burst at one butterfly unit, where capture must skip
+# and count the symbols that find no free half. The SRAM model writes whole words, as the macro does.
+BENCH_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ROOT)/design.json)
+
+burst: check-tools $(CELLS)
+	mkdir -p $(BUILD)/burst
+	printf '%s\n' +incdir+$(ROOT)/rtl +test=burst $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) \
+	  $(addprefix $(ROOT)/,$(DESIGN_FILES) $(BENCH_FILES)) > $(BUILD)/burst/sources.f
+	cd $(ROOT) && $(call simulate,$(BUILD)/burst/sources.f,tb_astoria_tae,$(SEED)) > $(BUILD)/burst/run.log 2>&1; \
+	  status=$$?; tail -n 4 $(BUILD)/burst/run.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/burst/run.log)" = "BENCH PASS" \
+	  || { echo "burst: FAILED (exit $$status, log $(BUILD)/burst/run.log)"; exit 1; }
+	@echo "burst: passed"
