@@ -30,8 +30,13 @@ mutants:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
 
+# the whole sign-off from sources: the flow to GDS, the command, then the project's own checks
 signoff:
+	$(MAKE) --no-print-directory gds
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory check-route scan-test clock-report-route
+	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb
+	$(MAKE) --no-print-directory -f tests/Makefile
 
 # physical flow
 # Each stage has a stamp that holds the hashes of its inputs and is rewritten only when they

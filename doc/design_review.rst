@@ -6,7 +6,7 @@ requirements. Each finding was shown with a concrete case worked by hand,
 and the specification was changed to fix it. A second reading of the revised
 plan against the requirements gave rows 12 to 17. Nothing was run in either
 review. The last two columns name the test or run that covers each fix and
-say whether it is in the repository at this revision. A later change to the
+say whether it is in the repository at this revision and passes. A later change to the
 architecture is reviewed in the same way and adds its rows here.
 
 .. list-table::
@@ -33,7 +33,7 @@ architecture is reviewed in the same way and adds its rows here.
      - assertions in ``u_fft`` (write-back within 12 cycles) and
        ``u_buffers`` (no read and write of one macro in a cycle),
        ``tests/unit/fft``
-     - planned
+     - yes
    * - 2
      - Ring handshake after a reset of one side. A core reset in mid-request
        cleared the core's copy of the toggle, so a ``clock_select`` write
@@ -45,7 +45,7 @@ architecture is reviewed in the same way and adds its rows here.
        toggle with the synchronized request toggle. The ring reset is
        handled as in row 15.
      - ``test=core_reset``, ``test=ring_reset``
-     - planned
+     - yes
    * - 3
      - East port during a clock switch. From A to B at phase 0 the core has
        no edge from 678 to 2,712 ps, so a one-cycle strobe is lost, and a
@@ -57,7 +57,7 @@ architecture is reviewed in the same way and adds its rows here.
        passed, and the strobe and ``timing_ready`` are ignored in that gap.
        The interface states when the neighbours change clock.
      - ``tests/clock_mux``, ``test=clock_switch``
-     - planned
+     - yes
    * - 4
      - Shift timing of the mux's own registers. The shift constraints must
        declare ``clk_hi`` for them, and with 300 ps of uncertainty a
@@ -78,7 +78,7 @@ architecture is reviewed in the same way and adds its rows here.
      - A minimum pulse of three cycles of the domain's slowest clock, and the
        FIFO reset handshake of row 14.
      - ``test=core_reset``, ``test=dfe_reset``
-     - planned
+     - yes
    * - 6
      - Stored estimates after a reset or a mode switch. The phase term uses
        an estimate that is unknown after power-up, of unknown age after a
@@ -87,7 +87,7 @@ architecture is reviewed in the same way and adds its rows here.
      - Each antenna's estimate has a valid bit, cleared by a core reset and
        by a clock switch. While it is clear, no phase term is taken.
      - ``test=core_reset``, ``test=clock_switch``, ``tests/reset``
-     - planned
+     - yes
    * - 7
      - Drop rule at 1 unit. Judged at the symbol's end, symbol k+2 of a
        burst counts as captured although no half was free for its first 161
@@ -96,7 +96,7 @@ architecture is reviewed in the same way and adds its rows here.
      - Capture decides at the first sample after the prefix, and skips and
        counts the whole symbol.
      - ``tests/burst``
-     - planned
+     - yes
    * - 8
      - Phase pairs of uneven spacing. With a symbol skipped, pairs one and
        two symbols apart are summed, which overstates the frequency error
@@ -105,7 +105,7 @@ architecture is reviewed in the same way and adds its rows here.
      - Each kept symbol carries its index, and only a pair exactly one
        symbol apart gives a phase term.
      - ``tests/burst``
-     - planned
+     - yes
    * - 9
      - Long prefix. Symbol 0 in mode A (352 samples) and symbols 0 and 7 in
        mode B (320) have longer prefixes, so a fixed 288 captures a
@@ -113,7 +113,7 @@ architecture is reviewed in the same way and adds its rows here.
      - minor
      - A prefix register for each symbol index.
      - ``test=symbol0``, ``test=mode_b``
-     - planned
+     - yes
    * - 10
      - Core clock insertion. Clock pins under the south tier put 84 um of
        unbuffered wire before the mux, and the mux chain alone is 158 ps in
@@ -123,14 +123,14 @@ architecture is reviewed in the same way and adds its rows here.
        pins, 110 ps for port and mux and 270 ps for the tree, and LVT or
        SLVT clock cells.
      - ``scripts/clock_report.tcl``
-     - planned
+     - yes
    * - 11
      - Scan chain ends. The ring-domain flops sit at the north edge, about
        212 um from chain ends at the south pins.
      - minor
      - Ring and ``dfe`` chains start and end at their own units.
      - ``tests/scan``
-     - planned
+     - yes
    * - 12
      - Frequency phase taken at hypothesis 0 when another hypothesis wins.
        With a one-bin offset the hypothesis-0 products carry a
@@ -141,7 +141,7 @@ architecture is reviewed in the same way and adds its rows here.
        The rotation that a whole-bin offset gives over the prefix is
        removed before the frequency error is formed.
      - ``test=offset_bin``
-     - planned
+     - yes
    * - 13
      - No rule tied the slot strobe to symbol 0. A strobe 20 ns after symbol
        0's start leaves that symbol at index 13 of the old slot and
@@ -151,7 +151,7 @@ architecture is reviewed in the same way and adds its rows here.
        strobe is symbol 0. The index is settled before the prefix ends,
        because no prefix is shorter than 288 samples.
      - ``test=strobe_late``, ``test=symbol0``
-     - planned
+     - yes
    * - 14
      - A reset of one domain alone hung the capture FIFO or left its
        pointers out of step, because the shortest core pulse can fall
@@ -161,7 +161,7 @@ architecture is reviewed in the same way and adds its rows here.
        until the other side acknowledges with its in-reset flag, and either
        request holds both sides, so any pulse restarts both pointers once.
      - ``test=core_reset``, ``test=dfe_reset``, ``tests/reset``
-     - planned
+     - yes
    * - 15
      - A ring reset during a request made the core perform accesses that
        nobody sent.
@@ -171,7 +171,7 @@ architecture is reviewed in the same way and adds its rows here.
        resets its toggle to 0 and sends a new request only once the
        synchronized acknowledge matches it.
      - ``test=ring_reset``
-     - planned
+     - yes
    * - 16
      - A core reset could leave the block and the frame timer on different
        clocks, so the strobe and the timing word were timed on one clock
@@ -182,7 +182,7 @@ architecture is reviewed in the same way and adds its rows here.
        idle until eight ``clk_hi`` cycles after it, when the mux has
        settled.
      - ``test=core_reset``, ``tests/clock_mux``
-     - planned
+     - yes
    * - 17
      - The insertion budget left 8 ps for the timing-word output path. Its
        data must leave by 678 - 270 - 20 = 388 ps after the port edge,
