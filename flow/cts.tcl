@@ -195,6 +195,19 @@ if {[llength $premux_buffers]} {
   remove_buffers $premux_buffers
 }
 
+# clock port buffers
+# Each of the two core clock ports drives one strong buffer at its pin, the only cell ahead of the
+# mux, so that no port meets logic directly.
+set port_buffers {}
+foreach port {clk_hi clk_lo} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$bterm getNet] getName] \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port_net]
+}
+
 # SRAM clocks on the tree
 # Each macro gets a copy of the leaf cell that clocks most of its pin-side registers, fed from the
 # same net as that leaf and placed at the macro's clock pin, so that the macro is clocked with the
@@ -406,6 +419,7 @@ foreach master $clock_buffers {
 lassign $trunk_choice master latest
 $trunk swapMaster [$db findMaster $master]
 set_dont_touch [lmap inst $hand_clock_cells {$inst getName}]
+set_dont_touch $port_buffers
 
 # the loads added to the tree are evened out
 repair_clock_tree -max_skew $cts_max_skew
@@ -414,7 +428,7 @@ puts [format "cts: %d output registers on %d early buffers from %s, latest at %.
   [llength $output_clock_pins] $group [$tap getName] $latest $trials]
 
 # timing repair behind the tree
-set hold_margin 5.0
+set hold_margin 15.0
 set modes [reread_constraints]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

@@ -4,7 +4,7 @@ source flow/timing_corners.tcl
 set ::clock_tree_built 1
 set modes [open_corners 5_cts]
 set_wire_rc -clock -layer M5
-set hold_margin 5.0
+set hold_margin 15.0
 
 # global routing
 # Signals keep to the layers that the settings give them, M2 to M7, below the M8 and M9 grid.
