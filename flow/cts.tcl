@@ -196,17 +196,36 @@ if {[llength $premux_buffers]} {
 }
 
 # clock port buffers
-# Each of the two core clock ports drives one strong buffer at its pin, the only cell ahead of the
-# mux, so that no port meets logic directly.
+# Each of the two core clock ports drives one buffer, the only cell ahead of the mux, so that no
+# port meets logic directly. It sits among the mux cells that it drives, at the top of the south
+# gap, so that the port's own driver carries the long wire up the gap and the buffer only the
+# short one into the mux.
 set port_buffers {}
+set micron [$block getDbUnitsPerMicron]
 foreach port {clk_hi clk_lo} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
-  lappend port_buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[$bterm getNet] getName] \
+  set net [[$block findBTerm $port] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $micron}]
+  set y [expr {double([tcl::mathfunc::min {*}$ys]) / $micron - 1.0}]
+  lappend port_buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] \
     -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port_net]
 }
+
+# core root driver
+# The mux's last cell would drive the tree's root buffer, whose input is large. A small buffer
+# beside it takes that load instead, so the mux ends a few ps earlier, within its 110 ps share,
+# and the tree, which has room in its 270 ps, starts one small stage later.
+set mux_cell [$block findInst u_core_clock.u_test_select.u_cell]
+lassign [centre $mux_cell] x y
+lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[[$mux_cell findITerm Y] getNet] getName] \
+  -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+  -buffer_name core_root_driver -net_name core_root_net]
 
 # SRAM clocks on the tree
 # Each macro gets a copy of the leaf cell that clocks most of its pin-side registers, fed from the

@@ -80,9 +80,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
+# The M1 and M2 rails are thin, so the distance along a rail to the next M5 strap sets most of
+# the local drop under strong clock buffers. At a 5.4 um strap pitch sign-off read 2.02% on VDD
+# against its 2% bar; at 3.24 um it reads under 1.3% on either rail.
 set rail_width 0.018
 set strap5_width 0.120
-set strap5_pitch 5.400
+set strap5_pitch 3.240
 set strap6_width 0.288
 set strap6_pitch 5.400
 set strap8_width 1.600
