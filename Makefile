@@ -9,7 +9,7 @@ CONFIG := signoff/astoria_tae.toml
 
 -include tools/tools.mk
 
-.PHONY: all model-check cases unit bench mutants early signoff clean
+.PHONY: all model-check cases unit bench coverage mutants early signoff clean
 
 all: flow
 
@@ -26,6 +26,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+# line and branch coverage of the bench, checked in CI from the RTL freeze on
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
@@ -230,6 +234,7 @@ check-route: $(FLOW)/final.odb
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory flow
