@@ -218,7 +218,7 @@ clean:
 # routed check fails on overflow, router violations or negative slack that the pending list
 # does not give. The crossing, threshold-voltage and equivalence checks read the routed
 # database.
-.PHONY: ci unit check-route
+.PHONY: ci unit check-route bad-inputs
 
 unit:
 	$(MAKE) --no-print-directory -f tests/Makefile
@@ -226,6 +226,10 @@ unit:
 	$(PYTHON) tests/unit/correlator_test.py
 	$(PYTHON) tests/unit/detector_test.py
 	$(PYTHON) tests/unit/sequencer_test.py
+
+# each of the project's own checks once on an input with a planted fault; reads the routed layout
+bad-inputs: $(FLOW)/final.odb
+	FLOW=$(FLOW) PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) tests/bad_inputs.sh
 
 check-route: $(FLOW)/final.odb
 	$(PYTHON) scripts/check_route.py --summary $(FLOW)/reports/6_route_summary.txt \

@@ -1,0 +1,49 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes was run once on an input with a planted
+fault, and had to fail for that fault. ``make bad-inputs`` runs the cases of
+``tests/bad_inputs.sh`` on the routed layout of the flow; the run recorded
+here read the flow of commit 49753cd and caught all seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Planted fault
+     - Seen
+   * - SLVT share (``scripts/vt_share.py``)
+     - every RVT cell of the routed DEF drawn as its SLVT twin
+     - fails: SLVT 80.40% of 90,145 cells, limit 32%
+   * - floorplan check (``scripts/check_floorplan.tcl``)
+     - one south-tier SRAM turned on its side in the placed DEF
+     - fails: the macro is R90, the south tier allows R0 and MY (and its
+       partner, halo and keep-out findings follow)
+   * - routed check (``scripts/check_route.py``)
+     - a route summary with three router violations
+     - fails: router violations 3
+   * - crossing bound report (``scripts/gray_report.tcl``)
+     - mode A's constraints without the bound on the capture FIFO's Gray
+       write pointer
+     - fails: the write pointer's first stage takes ``dfe_clk`` without a
+       crossing bound
+   * - scan shift simulation (``tests/scan``)
+     - the chain list claims that chain 0 does not invert
+     - fails: 204 of 3,931 bits wrong
+   * - clock mux switching simulation (``tests/clock_mux``)
+     - each source's enable no longer waits until the other source is off
+     - fails: 86 errors, low pulses down to 1 ps against 339 ps
+   * - four-state reset simulation (``tests/reset``)
+     - the sequencer's reset no longer clears ``timing_valid``
+     - fails: 152 errors, ``timing_valid`` unknown
+   * - clock report (``scripts/clock_report.tcl``)
+     - not planted: the layout of run R2 (see the first-route record) had
+       the mux 0.9 and 3.0 ps over its share
+     - fails: port and mux 110.9 ps (A) and 113.0 ps (B) over 110 ps
+   * - equivalence (``make equivalence``)
+     - the placed netlist with one AND gate changed to an OR gate
+     - no proof (exit 2), which fails the check; see ``tools/README.rst``
+
+Not run on a bad input in this record: the FFT, correlator, detector and
+sequencer unit tests, and the four-symbol burst run, which is the top-level
+bench that sign-off's mutant runs exercise.

@@ -1,0 +1,143 @@
+#!/usr/bin/env bash
+# Runs each of the project's own checks once on an input with a planted fault, and passes only if
+# every check fails on it for the planted reason. Reads the routed layout in FLOW (default
+# build/flow) and writes below build/bad_inputs.
+#
+#   tests/bad_inputs.sh            all cases
+#   tests/bad_inputs.sh NAME ...   the named cases
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+flow=${FLOW:-build/flow}
+python=${PYTHON:-python3}
+openroad=${OPENROAD:-openroad}
+work=$(realpath -m build/bad_inputs)
+cases=(vt_share floorplan route gray scan clock_mux reset)
+if [ $# -gt 0 ]; then
+  cases=("$@")
+fi
+mkdir -p "$work"
+
+caught=0
+missed=0
+# expect_fail NAME PATTERN COMMAND...: the command must exit non-zero with PATTERN in its output
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$work/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "bad_inputs: $name: MISSED, the check passed on the bad input (log $log)"
+    missed=$((missed + 1))
+  elif grep -q -E -- "$pattern" "$log"; then
+    echo "bad_inputs: $name: caught ($(grep -m 1 -E -- "$pattern" "$log" | cut -c 1-110))"
+    caught=$((caught + 1))
+  else
+    echo "bad_inputs: $name: MISSED, the check failed without '$pattern' (log $log)"
+    missed=$((missed + 1))
+  fi
+}
+
+need() {
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "bad_inputs: no $file: run the flow first"
+      exit 1
+    fi
+  done
+}
+
+for case in "${cases[@]}"; do
+  case $case in
+    vt_share)
+      # every RVT cell of the routed layout drawn as its SLVT twin
+      need "$flow/final.def"
+      sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' "$flow/final.def" > "$work/slvt.def"
+      expect_fail vt_share 'limit 32%: fails' \
+        "$python" scripts/vt_share.py "$work/slvt.def" --limit 32 --report "$work/vt_share.txt"
+      ;;
+    floorplan)
+      # one SRAM of the south tier turned on its side
+      need "$flow/4_place.def"
+      sed -E -e '/u_buffers\.u_estimate_2\.u_macro fakeram_256x128/s/\) (N|S|FN|FS) ;/) W ;/' \
+        "$flow/4_place.def" > "$work/floorplan.def"
+      expect_fail floorplan 'u_estimate_2.u_macro is R90' \
+        env FLOORPLAN_DEF="$work/floorplan.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
+      ;;
+    route)
+      # a routed summary with router violations left
+      need "$flow/reports/6_route_timing.txt"
+      printf 'global routing overflow 0\nrouter violations 3\n' > "$work/route_summary.txt"
+      expect_fail route 'router violations 3' \
+        "$python" scripts/check_route.py --summary "$work/route_summary.txt" \
+        --timing "$flow/reports/6_route_timing.txt" --pending signoff/pending
+      ;;
+    gray)
+      # mode A's constraints without the bound on the capture FIFO's Gray write pointer
+      need "$flow/final.def" "$flow/final.spef"
+      awk '/-to \$write_gray_stage/ { next } { print }' constraints/crossings_dfe.tcl > "$work/crossings_dfe.tcl"
+      sed -e "s|^source constraints/crossings_dfe.tcl|source $work/crossings_dfe.tcl|" constraints/mode_a.sdc \
+        > "$work/mode_a.sdc"
+      expect_fail gray 'without a crossing bound' \
+        env LAYOUT_DEF="$flow/final.def" LAYOUT_SPEF="$flow/final.spef" CLOCK_TREE_BUILT=1 CROSSING_MODE=mode_a \
+        CROSSING_SDC="$work/mode_a.sdc" REPORT_DIR="$work" "$openroad" -no_init -exit scripts/gray_report.tcl
+      ;;
+    scan)
+      # the chain list claims that chain 0 does not invert
+      need "$flow/final.v" "$flow/scan_chains.txt"
+      sed -E -e 's/^(chain 0 domain [a-z_]+ length [0-9]+ inversion )1 /\10 /' "$flow/scan_chains.txt" \
+        > "$work/scan_chains.txt"
+      expect_fail scan 'chains, [1-9][0-9]* wrong' \
+        make --no-print-directory -f tests/scan/Makefile FLOW="$root/$flow" SCAN_CHAINS="$work/scan_chains.txt" \
+        BUILD="$work/scan"
+      ;;
+    clock_mux)
+      # each source's enable no longer waits until the other source is off
+      mkdir -p "$work/clock_mux_rtl"
+      sed -e 's/!select_high \&\& !low_enable_high/!select_high/' rtl/tae_clock_mux.sv \
+        > "$work/clock_mux_rtl/tae_clock_mux.sv"
+      if cmp -s rtl/tae_clock_mux.sv "$work/clock_mux_rtl/tae_clock_mux.sv"; then
+        echo "bad_inputs: clock_mux: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      sources="$root/rtl/tae_sync.sv $root/rtl/tae_clock_gate.sv $root/rtl/tae_test_clock_mux.sv"
+      expect_fail clock_mux 'CLOCK MUX FAIL' \
+        make --no-print-directory -f tests/Makefile clock_mux BUILD="$work/tests" \
+        CLOCK_MUX_SOURCES="$sources $work/clock_mux_rtl/tae_clock_mux.sv"
+      ;;
+    reset)
+      # the sequencer's reset leaves timing_valid as it was
+      mkdir -p "$work/reset_rtl"
+      awk '/^      timing_valid <= 1.b0;$/ { next } { print }' rtl/tae_sequencer.sv > "$work/reset_rtl/tae_sequencer.sv"
+      if cmp -s rtl/tae_sequencer.sv "$work/reset_rtl/tae_sequencer.sv"; then
+        echo "bad_inputs: reset: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      files=$("$python" -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+      sources=""
+      for file in $files; do
+        if [ "$(basename "$file")" = tae_sequencer.sv ]; then
+          sources="$sources $work/reset_rtl/tae_sequencer.sv"
+        else
+          sources="$sources $root/$file"
+        fi
+      done
+      expect_fail reset 'RESET FAIL' \
+        make --no-print-directory -f tests/Makefile reset BUILD="$work/tests" \
+        RESET_SOURCES="$sources $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"
+      # the make output shows only the end of the simulation's log, so its errors are read there
+      if ! grep -q 'timing_valid unknown' "$work/tests/reset/run.log" 2>/dev/null; then
+        echo "bad_inputs: reset: MISSED, the simulation names no unknown timing_valid"
+        missed=$((missed + 1))
+      fi
+      ;;
+    *)
+      echo "bad_inputs: no case $case"
+      missed=$((missed + 1))
+      ;;
+  esac
+done
+
+echo "bad_inputs: $caught caught, $missed missed"
+test "$missed" -eq 0
