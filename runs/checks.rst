@@ -4,7 +4,7 @@ The project's own checks on bad inputs
 Each check that the project writes was run once on an input with a planted
 fault, and had to fail for that fault. ``make bad-inputs`` runs the cases of
 ``tests/bad_inputs.sh`` on the routed layout of the flow; the run recorded
-here read the flow of commit 49753cd and caught all seven.
+here read the flow of commit 49753cd and caught all eight.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +19,11 @@ here read the flow of commit 49753cd and caught all seven.
      - one south-tier SRAM turned on its side in the placed DEF
      - fails: the macro is R90, the south tier allows R0 and MY (and its
        partner, halo and keep-out findings follow)
+   * - scan chains in the floorplan check
+     - chain 0's last flop replaced in the chain list by a synchronizer's
+       first stage
+     - fails: chain 0 ends on the synchronizer first stage (and that flop
+       is in two chains, the replaced one in none)
    * - routed check (``scripts/check_route.py``)
      - a route summary with three router violations
      - fails: router violations 3

@@ -196,12 +196,95 @@ dict for {pin placement} $placed_pins {
   }
 }
 
+# scan chains
+# The chain list of the scan stitch, beside the DEF unless SCAN_CHAINS names it: sixteen chains,
+# fourteen in the core and one each in the dfe and ring domains, that hold every scan flop of the
+# layout once, and none that ends on a synchronizer's first stage.
+set chain_file [file join [file dirname $def_file] scan_chains.txt]
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  set chain_file $::env(SCAN_CHAINS)
+}
+set chain_count 0
+if {![file readable $chain_file]} {
+  fail "cannot read the chain list $chain_file"
+} else {
+  set chains [dict create]
+  set current ""
+  set handle [open $chain_file]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^chain ([0-9]+) domain ([a-z]+) length ([0-9]+) } $line -> index domain length]} {
+      if {[dict exists $chains $index]} {
+        fail "chain $index is listed twice"
+      }
+      set current $index
+      dict set chains $index [dict create domain $domain length $length flops {}]
+    } elseif {$current ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      dict with chains $current {
+        lappend flops $name
+      }
+    } else {
+      fail "$chain_file:$number: cannot read the line"
+    }
+  }
+  close $handle
+  set chain_count [dict size $chains]
+  set expected {}
+  for {set i 0} {$i < 16} {incr i} {
+    lappend expected $i
+  }
+  if {[lsort -integer [dict keys $chains]] ne $expected} {
+    fail "the chains are numbered [lsort -integer [dict keys $chains]], not 0 to 15"
+  }
+  set domains {}
+  set chained [dict create]
+  dict for {index chain} $chains {
+    set flops [dict get $chain flops]
+    lappend domains [dict get $chain domain]
+    if {[llength $flops] != [dict get $chain length]} {
+      fail "chain $index has length [dict get $chain length] but lists [llength $flops] flops"
+    }
+    if {![llength $flops]} {
+      continue
+    }
+    if {[string match *stage1_reg* [lindex $flops end]]} {
+      fail "chain $index ends on the synchronizer first stage [lindex $flops end]"
+    }
+    foreach name $flops {
+      if {[dict exists $chained $name]} {
+        fail "flop $name is in chains [dict get $chained $name] and $index"
+      }
+      dict set chained $name $index
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "chain $index lists $name, which the layout does not hold"
+      } elseif {![string match SDF* [[$inst getMaster] getName]]} {
+        fail "chain $index lists $name, a [[$inst getMaster] getName] and no scan flop"
+      }
+    }
+  }
+  foreach {domain count} {core 14 dfe 1 ring 1} {
+    if {[llength [lsearch -all -exact $domains $domain]] != $count} {
+      fail "[llength [lsearch -all -exact $domains $domain]] chains in the $domain domain, not $count"
+    }
+  }
+  foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+      fail "scan flop [$inst getName] is in no chain"
+    }
+  }
+}
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "check_floorplan: FAIL $failure"
   }
   exit 1
 }
-puts [format "check_floorplan: pass (utilization %.1f %%, aspect %.3f, %d macros, %d pins)" \
-  [expr {100 * $utilization}] $aspect [llength $macros] [dict size $placed_pins]]
+puts [format "check_floorplan: pass (utilization %.1f %%, aspect %.3f, %d macros, %d pins, %d scan chains)" \
+  [expr {100 * $utilization}] $aspect [llength $macros] [dict size $placed_pins] $chain_count]
 exit 0

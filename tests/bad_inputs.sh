@@ -12,7 +12,7 @@ flow=${FLOW:-build/flow}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan route gray scan clock_mux reset)
+cases=(vt_share floorplan chains route gray scan clock_mux reset)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -62,6 +62,21 @@ for case in "${cases[@]}"; do
         "$flow/4_place.def" > "$work/floorplan.def"
       expect_fail floorplan 'u_estimate_2.u_macro is R90' \
         env FLOORPLAN_DEF="$work/floorplan.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
+      ;;
+    chains)
+      # chain 0 ends on a synchronizer's first stage in place of its own last flop
+      need "$flow/4_place.def" "$flow/scan_chains.txt"
+      "$python" - "$flow/scan_chains.txt" "$work/chains.txt" <<'EOF'
+import re, sys
+lines = open(sys.argv[1]).read().splitlines()
+first = next(i for i, line in enumerate(lines) if line.startswith("chain 0 "))
+last = next((i for i in range(first + 1, len(lines)) if lines[i].startswith("chain ")), len(lines)) - 1
+lines[last] = next(line for line in lines if re.search(r"stage1_reg", line))
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+      expect_fail chains 'chain 0 ends on the synchronizer first stage' \
+        env FLOORPLAN_DEF="$flow/4_place.def" SCAN_CHAINS="$work/chains.txt" "$openroad" -no_init -exit \
+        scripts/check_floorplan.tcl
       ;;
     route)
       # a routed summary with router violations left
