@@ -7,6 +7,7 @@ source constraints/ports_west.tcl
 source constraints/ports_east_mode_b.tcl
 source constraints/ports_north.tcl
 source constraints/ports_south.tcl
+source constraints/ports_scan_mode_b.tcl
 source constraints/crossings_dfe.tcl
 source constraints/crossings_ring.tcl
 source constraints/crossings_clk_hi.tcl

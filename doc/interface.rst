@@ -136,19 +136,19 @@ The core clock at the ports is ``clk_hi`` in mode A and ``clk_lo`` in mode B.
      - in
      - south
      - ``scan_clk``
-     - input delay 5 ns (shift)
+     - input delay 4 ns (shift)
    * - ``scan_in``
      - 16
      - in
      - south
      - ``scan_clk``
-     - input delay 5 ns (shift)
+     - input delay 4 ns (shift); 100 ps on its chain's clock (A, B), idle
    * - ``scan_out``
      - 16
      - out
      - south
      - ``scan_clk``
-     - output delay 5 ns (shift)
+     - output delay 4 ns (shift); 100 ps on its chain's clock (A, B), not read
 
 An input delay is the time from the edge at the block's own clock port to the
 input's arrival. An output delay is the time that the receiver needs before

@@ -198,8 +198,8 @@ dict for {pin placement} $placed_pins {
 
 # scan chains
 # The chain list of the scan stitch, beside the DEF unless SCAN_CHAINS names it: sixteen chains,
-# fourteen in the core and one each in the dfe and ring domains, that hold every scan flop of the
-# layout once, and none that ends on a synchronizer's first stage.
+# 0 to 13 in the core, 14 in the dfe domain and 15 in the ring domain, that hold every scan flop of
+# the layout once, and none that ends on a synchronizer's first stage.
 set chain_file [file join [file dirname $def_file] scan_chains.txt]
 if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
   set chain_file $::env(SCAN_CHAINS)
@@ -240,11 +240,9 @@ if {![file readable $chain_file]} {
   if {[lsort -integer [dict keys $chains]] ne $expected} {
     fail "the chains are numbered [lsort -integer [dict keys $chains]], not 0 to 15"
   }
-  set domains {}
   set chained [dict create]
   dict for {index chain} $chains {
     set flops [dict get $chain flops]
-    lappend domains [dict get $chain domain]
     if {[llength $flops] != [dict get $chain length]} {
       fail "chain $index has length [dict get $chain length] but lists [llength $flops] flops"
     }
@@ -267,9 +265,11 @@ if {![file readable $chain_file]} {
       }
     }
   }
-  foreach {domain count} {core 14 dfe 1 ring 1} {
-    if {[llength [lsearch -all -exact $domains $domain]] != $count} {
-      fail "[llength [lsearch -all -exact $domains $domain]] chains in the $domain domain, not $count"
+  # the functional modes' constraints time each scan port on the clock of its chain's domain
+  dict for {index chain} $chains {
+    set expected_domain [expr {$index < 14 ? "core" : ($index == 14 ? "dfe" : "ring")}]
+    if {[dict get $chain domain] ne $expected_domain} {
+      fail "chain $index is in the [dict get $chain domain] domain, the constraints expect $expected_domain"
     }
   }
   foreach inst $cells {

@@ -27,6 +27,18 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# functional modes: the tester leaves scan_in idle and does not read scan_out, so each gets 100 ps
+# for the wire to the top level's test logic, on the clock of its chain's domain
+[[timing.port]]
+name = "scan_in*"
+modes = ["mode_a", "mode_b"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["mode_a", "mode_b"]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram_256x128"
 
