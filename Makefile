@@ -177,6 +177,22 @@ $(FLOW)/final.gds: $(FLOW)/stamps/gds.sha
 	  || { tail -n 20 $(FLOW)/logs/7_gds.log; exit 1; }
 	@tail -n 1 $(FLOW)/logs/7_gds.log
 
+# hand-off views: GDS, routed DEF, netlist, SPEF, LEF abstract, each mode's constraints, and a
+# timing view of each mode at SS, TT and FF, written one session a corner
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff
+handoff: $(FLOW)/final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_SDC='$(POST_SDC)' HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	    $(call layout_step,flow/handoff.tcl,$(FLOW)/logs/handoff_$$corner.log); \
+	done
+	cp $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(HANDOFF)/
+	cp $(FLOW)/reports/2_pins.txt $(HANDOFF)/pin_order.txt
+	@ls $(HANDOFF)
+
 routed-image: $(FLOW)/final.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final.def LAYOUT_IMAGE=$(FLOW)/routed_full.png \
