@@ -292,47 +292,59 @@ foreach pin $sram_clock_pins {
   lappend sram_copies [list $copy $pin $leaf_pins]
 }
 detailed_placement
-estimate_parasitics -placement
-set aims {}
-foreach entry $sram_copies {
-  lassign $entry copy pin leaf_pins
-  set arrivals [lmap name $leaf_pins {late_rise_arrival $name $timing_scene}]
-  lappend aims [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-set feeds [lmap entry $sram_copies {
-  set net [[input_pin [lindex $entry 0]] getNet]
-  set parent [[input_pin [[net_driver $net] getInst]] getNet]
-  expr {[is_repeater [[net_driver $net] getInst]] ? [list $net $parent] : [list $net]}
-}]
-set best [lmap entry $sram_copies {list 1e9 "" ""}]
-foreach level {0 1} {
-  foreach entry $sram_copies feed $feeds {
+# Each copy takes the size and the feed, the leaf's own input net or the net above it, that bring
+# the macro's arrival nearest the mean arrival of the leaf's registers; returns the largest miss.
+proc tune_sram_copies {sram_copies} {
+  global timing_scene clock_buffers db block
+  estimate_parasitics -placement
+  # the leaf of each macro's pin-side registers as the tree now stands, and its registers' mean
+  set aims {}
+  set feeds {}
+  foreach entry $sram_copies {
+    set leaf [$block findNet [pin_side_leaf [[lindex $entry 1] getInst]]]
+    set arrivals {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend arrivals [late_rise_arrival [pin_name $iterm] $timing_scene]
+      }
+    }
+    lappend aims [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set net [[input_pin [[net_driver $leaf] getInst]] getNet]
+    set parent_driver [[net_driver $net] getInst]
+    lappend feeds [expr {[is_repeater $parent_driver] ? [list $net [[input_pin $parent_driver] getNet]] : [list $net]}]
+  }
+  set best [lmap entry $sram_copies {list 1e9 "" ""}]
+  foreach level {0 1} {
+    foreach entry $sram_copies feed $feeds {
+      set input [input_pin [lindex $entry 0]]
+      $input disconnect
+      $input connect [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
+    }
+    foreach master $clock_buffers {
+      foreach entry $sram_copies {
+        [lindex $entry 0] swapMaster [$db findMaster $master]
+      }
+      estimate_parasitics -placement
+      set i 0
+      foreach entry $sram_copies aim $aims feed $feeds {
+        set miss [expr {abs([late_rise_arrival [pin_name [lindex $entry 1]] $timing_scene] - $aim)}]
+        if {$miss < [lindex $best $i 0]} {
+          lset best $i [list $miss $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
+        }
+        incr i
+      }
+    }
+  }
+  foreach entry $sram_copies choice $best {
     set input [input_pin [lindex $entry 0]]
     $input disconnect
-    $input connect [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
+    $input connect [lindex $choice 2]
+    [lindex $entry 0] swapMaster [$db findMaster [lindex $choice 1]]
   }
-  foreach master $clock_buffers {
-    foreach entry $sram_copies {
-      [lindex $entry 0] swapMaster [$db findMaster $master]
-    }
-    estimate_parasitics -placement
-    set i 0
-    foreach entry $sram_copies aim $aims feed $feeds {
-      set miss [expr {abs([late_rise_arrival [pin_name [lindex $entry 1]] $timing_scene] - $aim)}]
-      if {$miss < [lindex $best $i 0]} {
-        lset best $i [list $miss $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
-      }
-      incr i
-    }
-  }
+  set sram_miss [tcl::mathfunc::max 0 {*}[lmap choice $best {lindex $choice 0}]]
+  return $sram_miss
 }
-foreach entry $sram_copies choice $best {
-  set input [input_pin [lindex $entry 0]]
-  $input disconnect
-  $input connect [lindex $choice 2]
-  [lindex $entry 0] swapMaster [$db findMaster [lindex $choice 1]]
-}
-set sram_miss [tcl::mathfunc::max 0 {*}[lmap choice $best {lindex $choice 0}]]
+set sram_miss [tune_sram_copies $sram_copies]
 
 # early branch for the output registers
 # A feeder buffer beside a driver of the core tree sends the clock across the core to a trunk
@@ -442,6 +454,16 @@ set_dont_touch $port_buffers
 
 # the loads added to the tree are evened out
 repair_clock_tree -max_skew $cts_max_skew
+
+# Evening out the tree moves the registers' arrivals, so the SRAM copies are tuned again to the tree
+# as it now stands.
+foreach entry $sram_copies {
+  [lindex $entry 0] setDoNotTouch 0
+}
+set sram_miss [tune_sram_copies $sram_copies]
+foreach entry $sram_copies {
+  [lindex $entry 0] setDoNotTouch 1
+}
 puts [format "cts: %d SRAM clock pins on the register tree, within %.1f ps of their leaves" [llength $sram_copies] $sram_miss]
 puts [format "cts: %d output registers on %d early buffers from %s, latest at %.1f ps after %d trials" \
   [llength $output_clock_pins] $group [$tap getName] $latest $trials]
