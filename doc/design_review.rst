@@ -68,7 +68,7 @@ architecture is reviewed in the same way and adds its rows here.
        the enable while its source is low. Case analysis holds both gate
        enable registers at 0 in shift.
      - ``signoff run``, slack in ``shift`` at SS and FF
-     - planned
+     - yes
    * - 5
      - Capture FIFO reset across sides. A 2.7 ns core reset is over before
        the ``dfe`` side sees it. The core reads five stale words, the write
@@ -192,8 +192,10 @@ architecture is reviewed in the same way and adds its rows here.
        ``timing_valid`` registers sit at the east pins and are clocked at
        about 290 ps, the others at about 350 ps, within the 60 ps skew. The
        specification's budget table states it.
-     - ``scripts/clock_report.tcl``, ``signoff run`` port timing
-     - planned
+     - ``scripts/clock_report.tcl``, ``signoff run`` port timing; the
+       early registers are listed as clocked apart in the sign-off
+       configuration
+     - yes
 
 The reviews found no fault in the bank map (every radix-4 block of every pass
 in four banks), the memory capacities, the six ping-pong passes ending in the

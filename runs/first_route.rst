@@ -61,5 +61,37 @@ root buffer.
   (B), tree 246.4 ps, insertion 351.5 ps, skew 31.0 ps, output registers
   260.3 ps at the latest; all within their limits at SS, TT and FF.
 
-R3 became the flow. The whole sign-off run on it is recorded in the sign-off
-record in this folder.
+Run R4: scan ports timed in the functional modes (commit 5b50a02)
+------------------------------------------------------------------
+
+Inputs: as R3 with the scan ports' functional budgets (see the record on
+scan ports in this folder), which moved the placement.
+
+- Placement: setup +61.9 ps (A), +113.8 ps (B); SLVT 18.5% of 83,421 cells.
+- Routing: no overflow, no router violation. Setup at SS +35.6 ps (A),
+  +122.8 ps (B); hold at FF +12.0 ps.
+- Clock report after routing at SS: port and mux 103.2 and 102.7 ps, tree
+  250.3 ps, insertion 353.5 ps, skew 81.2 ps: a miss against 60 ps. The
+  registers spread over about 35 ps; six SRAM clock pins on the east side
+  arrived 60 to 90 ps before the latest registers. Their copies of the leaf
+  buffers had been tuned to the leaves before the tree was evened out, and
+  evening it out moved the leaves.
+
+Run R5: SRAM copies tuned again after the evening out (commit 4d0aaf4)
+----------------------------------------------------------------------
+
+Inputs: as R4 with each SRAM copy tuned a second time to its leaf as the
+tree stands after the evening out (largest miss 7.9 ps on estimated wires).
+
+- Placement as R4.
+- Routing: no overflow, no router violation. Setup at SS +30.1 ps (A),
+  +144.3 ps (B); hold at FF +12.3 ps (A, B), +11.5 ps (shift).
+- Clock report after routing: at SS port and mux 104.4 and 102.8 ps, tree
+  260.1 ps, insertion 364.5 ps, skew 57.2 ps, output registers 257.1 ps at the
+  latest; at TT skew 43.2 ps. Both ends of the skew are now SRAM clock pins,
+  so the copies' choice of size and feed, a few ps apart on estimated wires,
+  sets what margin is left.
+- SLVT 18.2% of 92,856 cells.
+
+R5 is the flow of the whole sign-off run recorded in the sign-off record in
+this folder.

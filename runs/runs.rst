@@ -54,6 +54,62 @@ a core exists.
      - estimate: will route, worst spot 119%
      - not run
      - 46,183 (68.9%)
+   * - R1, M5 straps 5.4 um
+     - 5d735eb with changes (first-route record)
+     - routing
+     - +4.2 / +124.7
+     - 0
+     - +10.8 (shift, FF)
+     - 0
+     - 0 (router)
+     - 46,291 placed
+   * - R2, M5 straps 3.24 um
+     - 49753cd without its root driver
+     - routing
+     - +41.7 / +120.7
+     - 0
+     - +11.9 (shift, FF); sign-off +5.3
+     - 0
+     - 0 (router)
+     - 46,140 placed
+   * - R3, root driver
+     - 49753cd
+     - routing
+     - +30.1 / +125.4
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0 (router)
+     - 46,140 placed
+   * - early run, CI
+     - 4ac0d53
+     - placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - failed: scan ports without port delays in A and B
+   * - R4, scan ports timed
+     - 5b50a02
+     - routing
+     - +35.6 / +122.8
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router)
+     - 46,231 placed; skew 81.2 ps
+   * - R5, SRAM copies retuned
+     - 4d0aaf4
+     - routing, GDS
+     - +30.1 / +144.3
+     - 0
+     - +11.5 (shift, FF)
+     - 0
+     - 0 (router)
+     - 46,231 placed
 
-Records of runs that decided something: the sizing record and the
-first-placement record in this folder.
+Routed rows give the flow's own slacks on its extraction, at SS for setup.
+Records of runs that decided something: the sizing, first-placement,
+first-route, scan-port and sign-off records in this folder, and the record of
+the project's checks on bad inputs.

@@ -39,6 +39,13 @@ name = "scan_out*"
 modes = ["mode_a", "mode_b"]
 output_ns = [0.0, 0.1]
 
+# The timing-word registers sit at the east pins on an early branch of the core tree, about 60 ps
+# ahead of the other port registers, so that in mode A the word leaves within the 388 ps that its
+# 270 ps output delay and the uncertainty leave of the cycle (specification, insertion budget).
+[[timing.offset]]
+name = ["u_sequencer.timing_word*", "u_sequencer.timing_valid*"]
+reason = "clocked early on their own branch for the east output budget, by design"
+
 [[macro]]
 name = "fakeram_256x128"
 
