@@ -35,12 +35,15 @@ early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
 
 # the whole sign-off from sources: the flow to GDS, the command, then the project's own checks
+# Every part runs even where an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) --no-print-directory check-route scan-test clock-report-route
-	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb
-	$(MAKE) --no-print-directory -f tests/Makefile
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-route scan-test clock-report-route || status=1; \
+	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) --no-print-directory -f tests/Makefile || status=1; \
+	exit $$status
 
 # physical flow
 # Each stage has a stamp that holds the hashes of its inputs and is rewritten only when they

@@ -4,7 +4,7 @@ The project's own checks on bad inputs
 Each check that the project writes was run once on an input with a planted
 fault, and had to fail for that fault. ``make bad-inputs`` runs the cases of
 ``tests/bad_inputs.sh`` on the routed layout of the flow; the run recorded
-here read the flow of commit 49753cd and caught all eight.
+here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ here read the flow of commit 49753cd and caught all eight.
      - Seen
    * - SLVT share (``scripts/vt_share.py``)
      - every RVT cell of the routed DEF drawn as its SLVT twin
-     - fails: SLVT 80.40% of 90,145 cells, limit 32%
+     - fails: SLVT 81.27% of 92,856 cells, limit 32%
    * - floorplan check (``scripts/check_floorplan.tcl``)
      - one south-tier SRAM turned on its side in the placed DEF
      - fails: the macro is R90, the south tier allows R0 and MY (and its

@@ -85,8 +85,11 @@ Clocks
 The 65 registers are the timing-word and ``timing_valid`` registers, which the
 design clocks about 60 ps early on a branch of their own (specification,
 insertion budget; review row 17). The configuration now lists them under
-``[[timing.offset]]`` with that reason; the check was run again with
-``--only clocks`` after that change (see the README for its result).
+``[[timing.offset]]`` with that reason. ``signoff run --only clocks`` on the
+same layout after that change::
+
+    PASS  clocks       27 of 27 items passed
+          note: 65 listed registers are not held to the mean arrival
 
 Other groups
 ------------
