@@ -245,12 +245,16 @@ handoff: $(FLOW)/final.gds
 	@cat $(HANDOFF)/reports/ir_*.txt | grep -i 'worstcase ir drop\|percentage\|^ir_map'
 	@ls $(HANDOFF) $(HANDOFF)/reports
 
-# the routed layout with its wires hidden, so that the macros, the cell band and the pins show
+# the routed layout with its wires hidden, so that the macros, the cell band and the pins show,
+# drawn over exactly the die, with each signal pin marked by a bar from its edge
+CLOCK_PORTS := clk_hi clk_lo dfe_clk ring_clk scan_clk
 routed-image: $(FLOW)/final.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final.def LAYOUT_IMAGE=$(FLOW)/routed_full.png LAYOUT_NETS=0 \
-	  $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/routed_image.log 2>&1 \
+	  LAYOUT_DIE=1 $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/routed_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW)/logs/routed_image.log; exit 1; }
+	$(PYTHON) scripts/pin_overlay.py $(FLOW)/final.def $(FLOW)/routed_full.png --convert $(CONVERT) \
+	  $(addprefix --clock ,$(CLOCK_PORTS))
 	$(CONVERT) $(FLOW)/routed_full.png -resize 800x -colors 64 doc/images/routed.png
 
 # Clock reports, one session a corner. A report counts only with a section for every mode and a

@@ -45,6 +45,10 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
      - not planted: the layout of run R2 (see the first-route record) had
        the mux 0.9 and 3.0 ps over its share
      - fails: port and mux 110.9 ps (A) and 113.0 ps (B) over 110 ps
+   * - pin marks on the layout picture (``scripts/pin_overlay.py``)
+     - a picture of 800 x 600 pixels, not drawn over the die; this case was
+       added later and run alone on the final layout of run R8
+     - fails: the picture (800 x 600) is not drawn over the die
    * - equivalence (``make equivalence``)
      - the placed netlist with one AND gate changed to an OR gate
      - no proof (exit 2), which fails the check; see ``tools/README.rst``

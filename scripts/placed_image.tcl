@@ -16,4 +16,12 @@ if {[info exists ::env(LAYOUT_NETS)] && !$::env(LAYOUT_NETS)} {
   }
   lappend options -display_option [list {Instances/Physical/Fill cell} false]
 }
+# With LAYOUT_DIE at 1 the picture spans exactly the die, so that marks can be drawn on it later.
+if {[info exists ::env(LAYOUT_DIE)] && $::env(LAYOUT_DIE)} {
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($value) / $units}
+  }]
+}
 save_image -width 1600 {*}$options $::env(LAYOUT_IMAGE)

@@ -12,7 +12,7 @@ flow=${FLOW:-build/flow}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset)
+cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset pin_marks)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -54,6 +54,13 @@ for case in "${cases[@]}"; do
       sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' "$flow/final.def" > "$work/slvt.def"
       expect_fail vt_share 'limit 32%: fails' \
         "$python" scripts/vt_share.py "$work/slvt.def" --limit 32 --report "$work/vt_share.txt"
+      ;;
+    pin_marks)
+      # the pin marks asked for on a picture that is not drawn over the die (800 x 600 pixels)
+      need "$flow/final.def"
+      ${CONVERT:-convert} -size 800x600 xc:black "$work/pin_marks.png"
+      expect_fail pin_marks 'is not drawn over the die' \
+        "$python" scripts/pin_overlay.py "$flow/final.def" "$work/pin_marks.png" --clock clk_hi
       ;;
     floorplan)
       # one SRAM of the south tier turned on its side
