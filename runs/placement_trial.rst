@@ -9,9 +9,10 @@ final ones, written by ``make handoff`` from the routed database of run R8 in
 the Runs table (flow inputs of commit 41c2bdf), and their LEF abstract blocks
 M1 to M7 only. ``make trial`` runs the trial on the views in the folder that
 ``HANDOFF`` names, with the corners in ``TRIAL_CORNERS`` (SS unless told). The
-run below routed and checked at SS, and ``make trial-timing`` with
-``TRIAL_CORNERS="SS TT FF"`` then timed the same routed top at all three
-corners. The scripts are in ``integration/trial``.
+run below is ``make trial TRIAL_CORNERS="SS TT FF"`` on the working tree of
+the commit that adds this record's present form (trees and hold repair in
+every mode), with the views in ``build/handoff``; it exited 0. The scripts are
+in ``integration/trial``.
 
 .. image:: images/placement_trial.png
    :width: 560
@@ -93,8 +94,20 @@ other net or on an obstruction of the block, and the grid check of OpenROAD
 Routing
 -------
 
-Signals were routed on M2 to M7, clock trees built on the ``mode_a``
-constraints, setup repaired at SS and hold at SS and FF, all in ``mode_a``.
+Clock trees were built on the ``mode_a`` and ``mode_b`` constraints together,
+and setup and hold repaired in both modes at SS and FF, each scene with the
+block's view of its mode and corner (``cts.tcl``), so that the hold buffers of
+one mode are weighed against the setup of the other on the east ports. Shift
+follows in a session of its own (``hold.tcl``), which builds the tree of
+``scan_clk`` (no functional mode defines that clock) and repairs hold at SS
+and FF. A session links the block to the first view that it reads and passes
+by the arcs that only a later view has (the timer says so in a warning), which
+is why shift, whose view holds the scan inputs against ``scan_clk``, is not
+loaded beside the functional modes. The hold repair's cap on buffers is
+lifted, since the top's own ports spend most of them (see below); it inserted
+1,987 hold buffers in the functional modes and 224 in shift. Signals were then
+routed on M2 to M7.
+
 ``compare_views.py`` and ``check_block.tcl`` both pass on the final views::
 
   compare_views: astoria_tae, 273 LEF pins with 321 shapes, 273 GDS pins with 321 shapes, 0 differences
@@ -126,7 +139,7 @@ constraints, setup repaired at SS and hold at SS and FF, all in ``mode_a``.
      - pass
    * - routed wire
      - 23,659 um
-     - 24,058 um
+     - 24,404 um
 
 The earlier hand-off views had a LEF abstract that also blocked M8 and M9 over
 the whole outline. Each of the 30 top M9 straps across the block was then a
@@ -160,118 +173,119 @@ whose top registers run on another clock there.
    * - west inputs
      - A
      - setup / hold
-     - 7230.8 / 138.3
+     - 7241.2 / 138.1
      - 3667.1 / 64.4
-     - +3563.7 / +73.9
+     - +3574.1 / +73.7
    * - east inputs
      - A
      - setup / hold
-     - 261.6 / 135.0
+     - 123.0 / 166.5
      - 28.6 / 61.6
-     - +233.0 / +73.4
+     - +94.4 / +104.9
    * - east outputs
      - A
      - setup / hold
-     - 352.4 / 85.3
+     - 186.5 / 272.3
      - 158.5 / 78.0
-     - +193.9 / +7.3
+     - +28.0 / +194.3
    * - north inputs
      - A
      - setup / hold
-     - 18511.4 / 166.7
+     - 18514.8 / 166.5
      - 8661.9 / 65.8
-     - +9849.5 / +100.9
+     - +9852.9 / +100.7
    * - north outputs
      - A
      - setup / hold
-     - 19536.2 / 89.7
+     - 19537.2 / 90.9
      - 9602.2 / 130.1
-     - +9934.0 / -40.4
+     - +9935.0 / -39.2
    * - west inputs
      - B
      - setup / hold
-     - 7210.8 / 138.3
+     - 7221.2 / 138.1
      - 3647.1 / 64.4
-     - +3563.7 / +73.9
+     - +3574.1 / +73.7
    * - east inputs
      - B
      - setup / hold
-     - 1152.5 / **-92.5**
+     - 560.5 / 385.5
      - 347.2 / 62.2
-     - +805.3 / -154.7
+     - +213.3 / +323.3
    * - east outputs
      - B
      - setup / hold
-     - 782.9 / 318.3
+     - 1063.6 / 51.8
      - 547.7 / 79.3
-     - +235.2 / +239.0
+     - +515.9 / -27.5
    * - north inputs
      - B
      - setup / hold
-     - 18491.4 / 166.7
+     - 18494.8 / 166.5
      - 8641.9 / 65.8
-     - +9849.5 / +100.9
+     - +9852.9 / +100.7
    * - north outputs
      - B
      - setup / hold
-     - 19516.2 / 89.7
+     - 19517.2 / 90.9
      - 9582.2 / 130.1
-     - +9934.0 / -40.4
+     - +9935.0 / -39.2
    * - scan inputs
      - shift
      - setup / hold
-     - 9615.4 / **-146.0**
+     - 9387.6 / 114.9
      - 5435.5 / 90.9
-     - +4179.9 / -236.9
+     - +3952.1 / +24.0
    * - scan outputs
      - shift
      - setup / hold
-     - 8925.9 / 412.1
+     - 8928.4 / 361.7
      - 5203.5 / 151.0
-     - +3722.4 / +261.1
+     - +3724.9 / +210.7
    * - ``scan_enable``
      - shift
      - setup / hold
-     - 8526.7 / **-116.4**
+     - 8296.1 / 115.6
      - 4330.7 / 96.7
-     - +4196.0 / -213.1
+     - +3965.4 / +18.9
 
 Setup at the top is better than the block's own in every group, by most of
 the budget: the block's budgets assume a source or receiver that takes the
-input or output delay, while the trial's registers sit beside the pins. At TT
-and FF the setup differences are alike (east inputs in mode A +276.8 and
-+303.0 ps).
+input or output delay, while the trial's registers sit beside the pins.
 
-Hold fails at the top in the same three groups as on the earlier views, at
-every corner:
+Hold is met at the top in every group, mode and corner. The worst top slack
+of each mode over the three corners, in ps:
 
 =========================  ======  ======  ======
 Group                      SS      TT      FF
 =========================  ======  ======  ======
-east inputs, mode B        -92.5   -85.1   -85.2
-scan inputs, shift         -146.0  -132.9  -127.9
-``scan_enable``, shift     -116.4  -105.6  -105.6
+east inputs, mode B        385.5   244.5   161.6
+east outputs, mode B       51.8    33.7    22.4
+north outputs, modes A, B  90.9    68.9    55.6
+scan inputs, shift         114.9   56.6    16.0
+``scan_enable``, shift     115.6   57.2    19.6
 =========================  ======  ======  ======
 
-The block's views hold each input until its inner registers are clocked. On
-``timing_ready`` in mode B at SS the view holds the input for 183.2 ps after
-the edge at the block's ``clk_lo`` pin (196.4 ps), while the trial's register
-there is clocked at 187.1 ps and its output reaches the pin at 289.6 ps. The
-trees were built and hold repaired on the ``mode_a`` constraints alone, where
-the top's core registers are clocked about 373 ps after the port, near the
-block's own insertion, and hold is met. ``scan_clk`` has no tree at all, since
-``mode_a`` does not define it. The top's scan registers are clocked at 23.5 ps
-and ``scan_in[14]`` changes at 140.4 ps, while the view holds it for 160.0 ps
-after the edge at the block's ``scan_clk`` pin (118.4 ps). A top level must
-therefore balance its registers at each block port against the block's
-insertion in every mode, or repair hold in every mode and corner.
+A negative difference in the last column means that the top's path holds
+less than the block's own timing of the budget assumes; no top slack is
+negative. The earlier run of this trial built the trees and repaired hold on
+the ``mode_a`` constraints alone, and then missed hold at the top on the east
+inputs in mode B (-92.5 ps at SS) and on the scan inputs (-146.0 ps) and
+``scan_enable`` (-116.4 ps) in shift, at every corner: the block's views of
+those modes hold the inputs until the block's own registers are clocked, and
+``scan_clk`` had no tree at the top. Hold repair in each mode is what a top
+level needs; the integration notes give the insertion that a top tree must
+match at each clock pin in each mode.
 
 The top's own ports carry the block's budgets without their reference pin, so
-the top tree's 373 ps counts against them. The top's ``timing_word`` outputs
-miss their 270 ps output delay by up to 79.6 ps in mode A at SS. Hold repair
-stopped at its limit of 2,013 buffers and reported 48.4 ps still missing on
-the paths from the top's ``ring_in`` ports. These figures belong to the
-trial's own ports, not to the block.
+the top tree's insertion counts against them, and their paths are not the
+block's. In mode A at SS the top's inputs ``timing_ready`` and
+``slot_strobe`` miss setup into the top's registers by 103.9 and 102.5 ps,
+after hold buffers put there for FF; in shift the functional ports' budgets
+stand against ``scan_clk`` and miss by up to 4,719.9 ps; the top's
+``timing_word`` outputs meet their 270 ps output delay in mode A at SS by
+46.5 ps. These figures belong to the trial's own ports, not to the block, and
+``make trial`` does not judge them.
 
 Hand-off views
 --------------
@@ -292,18 +306,16 @@ notes, section Clocks.
 Run time
 --------
 
-``make trial`` at SS took about 6 min on 4 threads on a shared machine, and
-``make trial-timing`` for the three corners on the routed top 30 s. Synthesis,
-floorplan, placement and routing take under 30 s together, the top's timing a
-few seconds a mode and corner, the block's own about 5 s a corner and the
-picture about 10 s. OpenROAD's grid check in ``check_block.tcl`` takes most of
-the rest, about 5 minutes.
+``make trial TRIAL_CORNERS="SS TT FF"`` took about 9 to 10 minutes on 4
+threads beside a whole sign-off run. Synthesis, floorplan, placement, the trees with repair in
+the functional modes, the shift session and routing take about two minutes
+together, the top's timing a few seconds a mode and corner, the block's own
+about 5 s a corner and the picture about 10 s. OpenROAD's grid check in
+``check_block.tcl`` takes most of the rest, about 5 minutes.
 
 Not run
 -------
 
-- Clock trees and hold repair in ``mode_b`` and ``shift``, which the failing
-  hold above calls for.
 - Budgets of the top's own ports against its registers' clock arrival.
 - Fillers: the top is mostly empty, and some 2.6 million fillers slowed
   every later step, so none are placed.

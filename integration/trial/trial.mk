@@ -38,7 +38,24 @@ $(TRIAL)/2_floorplan.odb: $(TRIAL)/1_synth.v $(TRIAL_DIR)/floorplan.tcl $(TRIAL_
 $(TRIAL)/3_place.odb: $(TRIAL)/2_floorplan.odb $(TRIAL_DIR)/place.tcl
 	$(call layout_step,$(TRIAL_DIR)/place.tcl,$(TRIAL)/logs/3_place.log)
 
-$(TRIAL)/4_route.odb: $(TRIAL)/3_place.odb $(TRIAL_DIR)/route.tcl $(foreach mode,$(TRIAL_MODES),$(TRIAL)/sdc/astoria_top_trial_$(mode).sdc)
+# Clock trees and repair in mode_a and mode_b, then hold repair in shift in a session of its own,
+# where scan_clk, which the functional modes do not define, gets its tree.
+TRIAL_TREES_shift := scan_clk
+
+$(TRIAL)/4_cts.odb: $(TRIAL)/3_place.odb $(TRIAL_DIR)/cts.tcl $(TRIAL)/sdc/astoria_top_trial_mode_a.sdc \
+  $(TRIAL)/sdc/astoria_top_trial_mode_b.sdc
+	$(call layout_step,$(TRIAL_DIR)/cts.tcl,$(TRIAL)/logs/4_cts.log)
+
+$(TRIAL)/4_hold_shift.odb: $(TRIAL)/4_cts.odb
+$(TRIAL)/4_hold_%.odb: $(TRIAL_DIR)/hold.tcl $(TRIAL)/sdc/astoria_top_trial_%.sdc
+	TRIAL_MODE=$* TRIAL_INPUT=$(filter %.odb,$^) TRIAL_OUTPUT=$@ TRIAL_TREES='$(TRIAL_TREES_$*)' \
+	  $(call layout_step,$(TRIAL_DIR)/hold.tcl,$(TRIAL)/logs/4_hold_$*.log)
+
+$(TRIAL)/4_hold.odb: $(TRIAL)/4_hold_shift.odb
+	cp $< $@
+
+# every mode's constraints are named here, so that make keeps them for the timing sessions
+$(TRIAL)/4_route.odb: $(TRIAL)/4_hold.odb $(TRIAL_DIR)/route.tcl $(foreach mode,$(TRIAL_MODES),$(TRIAL)/sdc/astoria_top_trial_$(mode).sdc)
 	$(call layout_step,$(TRIAL_DIR)/route.tcl,$(TRIAL)/logs/4_route.log)
 	@cat $(TRIAL)/reports/route.txt
 
