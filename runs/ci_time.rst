@@ -268,3 +268,12 @@ alone on the same layout then took 595 s, and still failed on a planted
 clock group. CI was not run again with that change, so the 30 minutes stay
 unmet; on this run's figures CI would end at about 2,350 s, when the clock
 reports end, or 39 minutes.
+
+CI at commit 56df207
+--------------------
+
+The CI of commit 56df207, the first with the crossing report's modes side by
+side, passed in 2,515 s (41.9 minutes), as reported for the stop at which it
+ran; no other run was going then, since a stop ends all runs. That is close to the 39 minutes estimated above; the part
+times of that run were not kept, so which part ended it is not known. The 30
+minutes stay unmet.
