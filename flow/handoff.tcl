@@ -62,10 +62,51 @@ foreach mode $modes {
   read_sdc -mode ${mode}_view $work/${mode}_view_$corner.sdc
 }
 
+# The timing model's header gives the typical conditions at every corner; each view takes the
+# nominal process, temperature and supply of its corner's cell libraries, so that a top level
+# reading it beside them sees one set of conditions.
+proc corner_conditions {corner} {
+  set channel [open [lindex [corner_libs $corner] 0] rb]
+  if {[string match *.gz [lindex [corner_libs $corner] 0]]} {
+    zlib push gunzip $channel
+  }
+  set text [read $channel 20000]
+  close $channel
+  set conditions {}
+  foreach name {nom_process nom_temperature nom_voltage} {
+    if {![regexp "\\m$name\\s*:\\s*(\[-0-9.\]+)" $text match value]} {
+      error "handoff: no $name in the $corner libraries"
+    }
+    dict set conditions $name $value
+  }
+  return $conditions
+}
+
+proc set_view_conditions {file conditions} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach name {nom_process nom_temperature nom_voltage} {
+    set value [dict get $conditions $name]
+    if {![regsub "\\m$name : \[-0-9.\]+;" $text "$name : $value;" text]} {
+      error "handoff: no $name line in $file"
+    }
+  }
+  set volts [dict get $conditions nom_voltage]
+  if {![regsub {voltage_map\("VDD", [0-9.]+\);} $text "voltage_map(\"VDD\", $volts);" text]} {
+    error "handoff: no VDD voltage_map line in $file"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+set view_conditions [corner_conditions $corner]
 foreach mode $modes {
   set_mode ${mode}_view
   write_timing_model -scene ${mode}_view_$corner -library_name astoria_tae_${mode}_$corner \
     -cell_name astoria_tae $out/astoria_tae_${mode}_$corner.lib
+  set_view_conditions $out/astoria_tae_${mode}_$corner.lib $view_conditions
 }
 
 # timing reports
