@@ -11,8 +11,10 @@ M1 to M7 only. ``make trial`` runs the trial on the views in the folder that
 ``HANDOFF`` names, with the corners in ``TRIAL_CORNERS`` (SS unless told). The
 run below is ``make trial TRIAL_CORNERS="SS TT FF"`` on the working tree of
 the commit that adds this record's present form (trees and hold repair in
-every mode), with the views in ``build/handoff``; it exited 0. The scripts are
-in ``integration/trial``.
+every mode), with the views in ``build/handoff``; it exited 0. The views were later written again with each corner's nominal
+process, temperature and supply in their headers (commit 5e5e119), and the
+same trial on those views, in a clean clone of that commit, gave the same
+port slack table line for line. The scripts are in ``integration/trial``.
 
 .. image:: images/placement_trial.png
    :width: 560
