@@ -98,10 +98,7 @@ Release run
 -----------
 
 ``signoff run --release`` refuses to run with ``--record`` ("CI and releases
-compare figures with the record; write it in a run of your own"), so it was
-started after the record run, in the same clone with this run's
-``runs/signoff.csv``. It was stopped after its first eleven groups, all of
-which passed under the release bars (lock, size, structure, design,
-placement, bench, coverage, equiv, crossings, grid and lvs), because the
-session's time ran out before its DRC windows and faults. No release verdict
-exists yet.
+compare figures with the record; write it in a run of your own"), so the
+release runs in a run of its own and compares its figures with this record.
+The release run on commit 5265c9c passed, with its ``record`` group 17 of 17
+(``runs/release.rst``).

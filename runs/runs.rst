@@ -140,5 +140,5 @@ Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
 first-route, scan-port and first sign-off records in this folder, the power
 grid, score and fraction, closure and final sign-off records, the clock mux
-switching, Gray pointer, placement trial and CI time records, and the record
+switching, Gray pointer, placement trial, CI time and release records, and the record
 of the project's checks on bad inputs.

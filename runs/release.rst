@@ -1,0 +1,120 @@
+Release 1.0
+===========
+
+Version 1.0 of ``astoria_tae`` is commit 5265c9c.
+
+The release run
+---------------
+
+On a clean clone of commit 5265c9c, with ``build/`` a fresh link to an empty
+folder and an empty HOME, the layout was built from the sources with
+``make gds`` (12 minutes: synthesis, floorplan, power grid, placement, clock
+trees, routing, the ECO stage and the GDS merge), and then::
+
+    signoff run signoff/astoria_tae.toml --release -j 11
+
+ran every check under the release bars in 38 minutes (10:48 to 11:26 UTC on
+2026-12-22), with ``make handoff`` running beside it for its first six
+minutes. ``signoff/pending`` was empty. The command ended with exit 0 and::
+
+    SIGNOFF PASS astoria_tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The flow of that clone reproduced run R8 (``runs/runs.rst``) to the tenth of
+a picosecond: +12.0 ps of setup in mode A at SS and +9.3 ps of hold at FF after
+routing, +23.5 ps and +15.5 ps after the ECO stage, no global-route overflow and
+no router violation.
+
+Groups
+------
+
+Excerpt of the run's output (sign-off command 1.6d); each line gives the
+group's verdict, its items and the seconds since the run began when it
+ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  design       14 of 14 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        19 of 19 items passed, 62 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  crossings    17 of 17 items passed, 198 s
+    PASS  placement    4 of 4 items passed, 360 s
+    PASS  lvs          7 of 7 items passed, 443 s
+    PASS  grid         7 of 7 items passed, 638 s
+    PASS  macros       7 of 7 items passed, 856 s
+    PASS  electrical   19 of 19 items passed, 941 s
+    PASS  parasitics   3 of 3 items passed, 944 s
+    PASS  slack        63 of 63 items passed, 947 s
+    PASS  corners      14 of 14 items passed, 947 s
+    PASS  power        7 of 7 items passed, 956 s
+    PASS  gatesim      24 of 24 items passed, 1037 s
+    PASS  rtl          7 of 7 items passed, 1139 s
+    PASS  ir           2 of 2 items passed, 1208 s
+    PASS  drc          3 of 3 items passed, 1420 s
+    PASS  routing      5 of 5 items passed, 1463 s
+    PASS  mutants      2 of 2 items passed, 1484 s
+    PASS  clocks       27 of 27 items passed, 1515 s
+    PASS  constrained  26 of 26 items passed, 1515 s
+    PASS  exceptions   3 of 3 items passed, 1515 s
+    PASS  sdc          36 of 36 items passed, 1515 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 741 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_symbol_cycles=58580 bench_latency_cycles=64490 synth_cells=74788
+      die_area_um2=69326 core_area_um2=67024 cell_area_um2=13078 wire_length_um=9.2637e+05
+      power_mw=167.16 period_ns=0.678 setup_slack_ns=0.0299 hold_slack_ns=0.014626
+      timed_endpoints=1.0947e+05 exceptions=40 excepted_endpoints=668 max_delays_ns=0.6
+
+The ``record`` group compared the figures with the final sign-off record
+(``runs/signoff.csv``, ``runs/final_signoff.rst``) and found all 17 within
+its bars; the figures above equal that record's to the digits printed.
+
+Notes the run printed, in short:
+
+- equiv and rtl compare with ``scan_enable`` and ``scan_mode`` at 0, and leave
+  the 16 ``scan_out`` outputs out; the scan chains are flushed by the
+  project's scan shift simulation instead. rtl rests 1,017 of its 45,997
+  compare points on 20,000 random cycles, not on a full proof.
+- crossings takes the scan inputs as 0 and leaves Gray coding, pulse widths
+  and data stability to the bench; ``core_reset_n`` is listed with a reason
+  and not verified.
+- lvs and drc take ``fakeram_256x128`` as its LEF pins; the kit has no LVS
+  deck, so the GDS's metal and vias were traced to the cells' pins. The DRC
+  deck ran on 146 of the die's 726 windows, and 121,077 markers in the 16
+  rules that stock blocks break too were not judged.
+- slack, power and IR drop of paths and power that touch the SRAMs are
+  estimates, since their views are typical only; IR drop is static with ideal
+  supplies on the 15 M9 pin shapes of each rail; activity comes from a run
+  without cell delays, so glitch power is left out.
+- mutants lists the seven survivors that ``tests/mutants/README.rst``
+  describes; the mutant bars are met.
+- clocks does not hold the 65 early timing-word registers to the mean
+  arrival.
+
+What the release run did not run
+--------------------------------
+
+The release run is the sign-off command alone. The project's own checks
+after it in ``make signoff`` (the routed check, the scan shift simulation,
+the clock reports, the crossing reports, the SLVT share, equivalence and the
+block simulations) were not run in this clone; they last ran on the same
+layout in the final sign-off run (``runs/final_signoff.rst``) and run in CI.
+The placement trial was not run again on this clone's views; its record
+(``runs/placement_trial.rst``) comes from views of the same layout written by
+commit 5e5e119, whose hand-off scripts equal this commit's. The pin table
+that ``make handoff`` wrote here equals the one in ``doc/integration.rst``.
+
+Earlier release runs
+--------------------
+
+Two earlier runs of ``signoff run signoff/astoria_tae.toml --release -j 11``,
+on clean clones of commits 56df207 and 5e5e119, each ended with the same
+verdict line, ``SIGNOFF PASS astoria_tae: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``. Their logs and reports were in a build folder that
+is no longer on the machine, so no excerpt of them is kept; the run above
+replaces them. The commits after 5e5e119 up to 5265c9c change documents only.
