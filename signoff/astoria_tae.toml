@@ -144,6 +144,14 @@ patch = "tests/faults/binary_write_pointer.patch"
 build = "bash tests/faults/netlist_def.sh"
 fails = "crossings:unlisted/mode_a"
 
+# capture FIFO's core side holding one cycle too late for a restarted write pointer; the
+# testbench alone passes on it, the pointer monitor around it does not
+[[fault]]
+name = "late_capture_hold"
+patch = "tests/faults/late_capture_hold.patch"
+command = "make -f tests/Makefile gray GRAY_RUNS=dfe_reset:1"
+says = "outside the receiving side's hold"
+
 # Gray write pointer without its datapath bound
 [[fault]]
 name = "unbounded_write_gray"

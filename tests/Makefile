@@ -1,4 +1,4 @@
-# own simulations: make -f tests/Makefile [clock_mux|reset|burst|clock_mux_gates]
+# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|clock_mux_gates]
 
 THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
 ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
@@ -15,7 +15,7 @@ CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
 MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-TESTS := clock_mux reset burst
+TESTS := clock_mux reset burst gray
 
 .PHONY: all $(TESTS) clock_mux_gates check-tools
 
@@ -92,3 +92,33 @@ burst: check-tools $(CELLS)
 	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/burst/run.log)" = "BENCH PASS" \
 	  || { echo "burst: FAILED (exit $$status, log $(BUILD)/burst/run.log)"; exit 1; }
 	@echo "burst: passed"
+
+# The capture FIFO's Gray pointers watched at both sides of each synchronizer (tests/gray/tb_gray.sv)
+# while the top-level testbench runs a case: the workload, a clock switch, and a core and a dfe reset
+# in the middle of a symbol, which must each restart the pointers under the FIFO's hold at least
+# once. GRAY_SOURCES replaces the design's files, for a planted fault.
+GRAY_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
+GRAY_RUNS ?= workload:0 clock_switch:0 core_reset:1 dfe_reset:1
+
+gray: check-tools $(CELLS)
+	mkdir -p $(BUILD)/gray
+	@failed=0; \
+	for run in $(GRAY_RUNS); do \
+	  test_name=$${run%%:*}; restarts=$${run##*:}; \
+	  printf '%s\n' +incdir+$(ROOT)/rtl +test=$$test_name +gray_restarts=$$restarts $(ROOT)/tests/unit/fft_fakeram.v \
+	    $(CELLS) $(GRAY_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/gray/tb_gray.sv \
+	    > $(BUILD)/gray/$$test_name.f; \
+	  log=$(BUILD)/gray/$$test_name.log; \
+	  (cd $(ROOT) && $(call simulate,$(BUILD)/gray/$$test_name.f,tb_gray,$(SEED))) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -m 3 'GRAY FAIL at' $$log; \
+	  grep -E '^(gray:|GRAY|BENCH)' $$log | sed "s/^/$$test_name: /"; \
+	  if test $$status -eq 0 && grep -q -x 'BENCH PASS' $$log && grep -q -x 'GRAY PASS' $$log \
+	    && ! grep -q -E 'GRAY FAIL|BENCH FAIL' $$log; then \
+	    echo "gray: $$test_name passed"; \
+	  else \
+	    echo "gray: $$test_name FAILED (exit $$status, log $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "GRAY POINTERS FAIL: $$failed runs"; exit 1; }
+	@echo "gray: passed"

@@ -12,7 +12,7 @@ flow=${FLOW:-build/flow}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset pin_marks)
+cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold pin_marks)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -44,6 +44,19 @@ need() {
       exit 1
     fi
   done
+}
+
+# design_sources FILE: the design's files, with the file of FILE's name taken from FILE
+design_sources() {
+  local replaced=$1 file sources=""
+  for file in $("$python" -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
+    if [ "$(basename "$file")" = "$(basename "$replaced")" ]; then
+      sources="$sources $replaced"
+    else
+      sources="$sources $root/$file"
+    fi
+  done
+  echo "$sources"
 }
 
 for case in "${cases[@]}"; do
@@ -170,6 +183,35 @@ EOF
         echo "bad_inputs: reset: MISSED, the simulation names no unknown timing_valid"
         missed=$((missed + 1))
       fi
+      ;;
+    gray_binary)
+      # the capture FIFO's write pointer crosses into the core in binary (the sign-off fault
+      # binary_write_pointer); the testbench alone passes on it
+      mkdir -p "$work/gray_binary_rtl"
+      if ! patch -s -o "$work/gray_binary_rtl/tae_capture.sv" rtl/tae_capture.sv \
+        < tests/faults/binary_write_pointer.patch > "$work/gray_binary_patch.log" 2>&1; then
+        echo "bad_inputs: gray_binary: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail gray_binary 'sent 00010 after 00001, 2 bits in one cycle' \
+        make --no-print-directory -f tests/Makefile gray BUILD="$work/tests" GRAY_RUNS=core_reset:1 \
+        GRAY_SOURCES="$(design_sources "$work/gray_binary_rtl/tae_capture.sv")"
+      ;;
+    gray_hold)
+      # the core side of the capture FIFO starts its hold one cycle after the restarted write pointer
+      # can reach it; the testbench alone passes on it
+      mkdir -p "$work/gray_hold_rtl"
+      sed -e 's/assign hold = reset_local || core_request_reg || dfe_request_at_core;/assign hold = reset_local || core_request_reg || dfe_hold_seen;/' \
+        rtl/tae_capture.sv > "$work/gray_hold_rtl/tae_capture.sv"
+      if cmp -s rtl/tae_capture.sv "$work/gray_hold_rtl/tae_capture.sv"; then
+        echo "bad_inputs: gray_hold: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail gray_hold 'write_pointer received 00000 after [01]+ outside the receiving side.s hold' \
+        make --no-print-directory -f tests/Makefile gray BUILD="$work/tests" GRAY_RUNS=dfe_reset:1 \
+        GRAY_SOURCES="$(design_sources "$work/gray_hold_rtl/tae_capture.sv")"
       ;;
     *)
       echo "bad_inputs: no case $case"
