@@ -45,6 +45,19 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
      - not planted: the layout of run R2 (see the first-route record) had
        the mux 0.9 and 3.0 ps over its share
      - fails: port and mux 110.9 ps (A) and 113.0 ps (B) over 110 ps
+   * - Gray pointer monitor (``tests/gray``), first rule
+     - the capture FIFO's write pointer crosses into the core in binary (the
+       sign-off fault ``binary_write_pointer``); this case and the next were
+       added later and run alone, on the RTL of commit 5265c9c
+     - fails: ``sent 00010 after 00001, 2 bits in one cycle`` (39,730
+       errors in the core reset case); the testbench alone passes on it
+   * - Gray pointer monitor, second rule
+     - the FIFO's core side starts its hold from the registered copy of the
+       dfe side's hold, one cycle after a restarted write pointer can reach
+       it
+     - fails: ``write_pointer received 00000 after 01010 outside the
+       receiving side's hold`` (dfe reset case); the testbench alone passes
+       on it
    * - pin marks on the layout picture (``scripts/pin_overlay.py``)
      - a picture of 800 x 600 pixels, not drawn over the die; this case was
        added later and run alone on the final layout of run R8

@@ -246,3 +246,35 @@ shift
 
 Not run: the TT corner, and the crossings of ``scan_clk`` in the functional
 modes, which case analysis holds still.
+
+Gray coding in simulation
+-------------------------
+
+The report above bounds each pointer bit's delay; it does not see whether the
+pointers are Gray coded. ``make -f tests/Makefile gray`` (``tests/gray``, added
+after release 1.0) runs the top-level testbench unchanged inside a monitor
+that watches both capture FIFO pointers, each at its synchronizer's input on
+the sending clock and at its output on the receiving clock: the sent code may
+change one bit a cycle, or restart at zero in the cycle after the sending side
+held its half of the FIFO, and a change of several bits may reach the
+receiving side only while that side holds its half. A run fails if a pointer
+never moves, or if a reset case restarts no pointer under the hold.
+
+Run on the RTL of commit 5265c9c, without delays (seed 1):
+
+======================  ===========  ========  ==================  ======
+Case                    Pointer      Steps     Restarts / received Errors
+                                               under hold
+======================  ===========  ========  ==================  ======
+``workload``            write, read  39,744    0 / 0               0
+``clock_switch``        write, read  39,648    0 / 0               0
+``core_reset``          write        39,735    3 / 2               0
+``core_reset``          read         39,727    3 / 2               0
+``dfe_reset``           write, read  39,738    1 / 1               0
+======================  ===========  ========  ==================  ======
+
+Two planted faults each fail it while the testbench alone passes on them
+(``runs/checks.rst``): the write pointer sent in binary, and a core side whose
+hold starts a cycle after the restarted write pointer can reach it. The second
+is also the sign-off fault ``late_capture_hold``. Not run: the netlist, any
+delay, and metastability, which a simulation without delays cannot show.
