@@ -3,8 +3,12 @@ The project's own checks on bad inputs
 
 Each check that the project writes was run once on an input with a planted
 fault, and had to fail for that fault. ``make bad-inputs`` runs the cases of
-``tests/bad_inputs.sh`` on the routed layout of the flow; the run recorded
-here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
+``tests/bad_inputs.sh`` on the routed layout of the flow. The run recorded
+here is ``make bad-inputs`` at commit e18bedc on the layout that a clean clone
+of commit 5265c9c built (the layout of run R8 and of release 1.0), and it
+caught all thirteen cases (``bad_inputs: 13 caught, 0 missed``). An earlier
+run on the flow of commit 4d0aaf4 (run R5) caught the eight cases that existed
+then.
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +18,15 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
      - Seen
    * - SLVT share (``scripts/vt_share.py``)
      - every RVT cell of the routed DEF drawn as its SLVT twin
-     - fails: SLVT 81.27% of 92,856 cells, limit 32%
+     - fails: SLVT 77.58% of 93,924 cells, limit 32%
    * - floorplan check (``scripts/check_floorplan.tcl``)
      - one south-tier SRAM turned on its side in the placed DEF
      - fails: the macro is R90, the south tier allows R0 and MY (and its
        partner, halo and keep-out findings follow)
+   * - supply grid in the floorplan check
+     - the M6-to-M7 supply vias of the placed DEF drawn with an M6 pad 1.4 um
+       tall
+     - fails: VDD M6 shapes over 0.640 um wide: 1,131
    * - scan chains in the floorplan check
      - chain 0's last flop replaced in the chain list by a synchronizer's
        first stage
@@ -32,9 +40,13 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
        write pointer
      - fails: the write pointer's first stage takes ``dfe_clk`` without a
        crossing bound
+   * - crossing bound report, clock groups
+     - mode A's constraints with ``set_clock_groups -asynchronous`` on
+       ``clk_hi`` and ``dfe_clk``
+     - fails: the command sets ``clk_hi`` and ``dfe_clk`` apart
    * - scan shift simulation (``tests/scan``)
      - the chain list claims that chain 0 does not invert
-     - fails: 204 of 3,931 bits wrong
+     - fails: 212 of 4,034 bits wrong
    * - clock mux switching simulation (``tests/clock_mux``)
      - each source's enable no longer waits until the other source is off
      - fails: 86 errors, low pulses down to 1 ps against 339 ps
@@ -47,8 +59,7 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
      - fails: port and mux 110.9 ps (A) and 113.0 ps (B) over 110 ps
    * - Gray pointer monitor (``tests/gray``), first rule
      - the capture FIFO's write pointer crosses into the core in binary (the
-       sign-off fault ``binary_write_pointer``); this case and the next were
-       added later and run alone, on the RTL of commit 5265c9c
+       sign-off fault ``binary_write_pointer``)
      - fails: ``sent 00010 after 00001, 2 bits in one cycle`` (39,730
        errors in the core reset case); the testbench alone passes on it
    * - Gray pointer monitor, second rule
@@ -59,8 +70,7 @@ here read the flow of commit 4d0aaf4 (run R5) and caught all eight.
        receiving side's hold`` (dfe reset case); the testbench alone passes
        on it
    * - pin marks on the layout picture (``scripts/pin_overlay.py``)
-     - a picture of 800 x 600 pixels, not drawn over the die; this case was
-       added later and run alone on the final layout of run R8
+     - a picture of 800 x 600 pixels, not drawn over the die
      - fails: the picture (800 x 600) is not drawn over the die
    * - equivalence (``make equivalence``)
      - the placed netlist with one AND gate changed to an OR gate

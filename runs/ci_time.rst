@@ -277,3 +277,38 @@ side, passed in 2,515 s (41.9 minutes), as reported for the stop at which it
 ran; no other run was going then, since a stop ends all runs. That is close to the 39 minutes estimated above; the part
 times of that run were not kept, so which part ended it is not known. The 30
 minutes stay unmet.
+
+CI at commit da47e3f
+--------------------
+
+``.ci/run`` on a clean clone of commit da47e3f, with an empty HOME and
+``build/`` a fresh folder, passed in 1,048 s (17.5 minutes) on 2026-12-22. For
+its last ten minutes a sign-off run of the fault group (4 cores) and the
+bad-input cases shared the machine. Seconds from the start:
+
+=====================  =======  =====  =======
+Part                   Start    End    Result
+=====================  =======  =====  =======
+model self-check       1        4      passed
+bench                  1        33     passed
+coverage               33       95     passed
+mutants                95       678    passed
+unit and block sims    4        80     passed
+flow to placement      1        90     passed
+routing and ECO        90       732    passed
+early sign-off         90       624    passed
+equivalence            732      764    passed
+GDS                    732      811    passed
+routed check           811      812    passed
+scan simulation        812      814    passed
+clock reports          814      1048   passed
+crossing reports       732      1028   passed
+SLVT share             1028     1030   passed
+=====================  =======  =====  =======
+
+The layout is the one of the commits above; the parts ran faster on this day
+than at earlier stops on the same kind of machine (the flow to placement in
+90 s, against 318 s in the first record above), for reasons not looked into. The 30
+minutes are met on this run. The commits after da47e3f add the Gray pointer
+monitor to the unit part (four runs, about 20 s), which ends long before the
+layout parts.

@@ -276,5 +276,9 @@ Case                    Pointer      Steps     Restarts / received Errors
 Two planted faults each fail it while the testbench alone passes on them
 (``runs/checks.rst``): the write pointer sent in binary, and a core side whose
 hold starts a cycle after the restarted write pointer can reach it. The second
-is also the sign-off fault ``late_capture_hold``. Not run: the netlist, any
+is also the sign-off fault ``late_capture_hold``: ``signoff run
+signoff/astoria_tae.toml --only faults`` at commit e18bedc, on the layout that
+a clean clone of commit 5265c9c built, gave ``PASS faults 5 of 5 items
+passed``, with ``late_capture_hold`` caught (the command exited with 2 and
+printed "outside the receiving side's hold"). Not run: the netlist, any
 delay, and metastability, which a simulation without delays cannot show.

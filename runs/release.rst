@@ -118,3 +118,11 @@ verdict line, ``SIGNOFF PASS astoria_tae: 30 passed; not applicable: frozen,
 antenna, rebuilt, levels``. Their logs and reports were in a build folder that
 is no longer on the machine, so no excerpt of them is kept; the run above
 replaces them. The commits after 5e5e119 up to 5265c9c change documents only.
+
+After the release
+-----------------
+
+Commits after version 1.0 add the Gray pointer monitor and a fifth sign-off
+fault, ``late_capture_hold`` (``runs/gray_pointers.rst``). The fault group run
+alone at commit e18bedc passed 5 of 5; the whole sign-off was not run again
+after them, and the layout, constraints and hand-off scripts are unchanged.
