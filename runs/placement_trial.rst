@@ -14,7 +14,13 @@ the commit that adds this record's present form (trees and hold repair in
 every mode), with the views in ``build/handoff``; it exited 0. The views were later written again with each corner's nominal
 process, temperature and supply in their headers (commit 5e5e119), and the
 same trial on those views, in a clean clone of that commit, gave the same
-port slack table line for line. The scripts are in ``integration/trial``.
+port slack table line for line. ``make trial TRIAL_CORNERS="SS TT FF"`` ran
+once more in the clean clone that built release 1.0, then at commit 3c458af,
+whose layout, hand-off and trial scripts equal those of 5265c9c, on the views
+that ``make handoff`` wrote there: it exited
+0 in 193 s, the views' comparison and the block check passed, and its slack at
+SS equals the table below in every row. The scripts are in
+``integration/trial``.
 
 .. image:: images/placement_trial.png
    :width: 560

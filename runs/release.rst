@@ -104,9 +104,8 @@ after it in ``make signoff`` (the routed check, the scan shift simulation,
 the clock reports, the crossing reports, the SLVT share, equivalence and the
 block simulations) were not run in this clone; they last ran on the same
 layout in the final sign-off run (``runs/final_signoff.rst``) and run in CI.
-The placement trial was not run again on this clone's views; its record
-(``runs/placement_trial.rst``) comes from views of the same layout written by
-commit 5e5e119, whose hand-off scripts equal this commit's. The pin table
+The placement trial was run again after the release run, in the same clone on
+its views, and gave the recorded port slacks (``runs/placement_trial.rst``). The pin table
 that ``make handoff`` wrote here equals the one in ``doc/integration.rst``.
 
 Earlier release runs
