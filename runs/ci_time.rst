@@ -312,3 +312,8 @@ than at earlier stops on the same kind of machine (the flow to placement in
 minutes are met on this run. The commits after da47e3f add the Gray pointer
 monitor to the unit part (four runs, about 20 s), which ends long before the
 layout parts.
+
+The CI of commit 3c458af, the first with the Gray pointer monitor in the unit
+part, passed in 988 s (16.5 minutes) on a clean clone with an empty HOME, with
+the placement trial running beside it for its last three minutes. The unit
+part ended at 82 s and the clock reports at 988 s, as above.
