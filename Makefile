@@ -316,7 +316,7 @@ bad-inputs: $(FLOW)/final.odb
 
 check-route: $(FLOW)/final.odb
 	$(PYTHON) scripts/check_route.py --summary $(FLOW)/reports/7_eco_summary.txt \
-	  --timing $(FLOW)/reports/7_eco_timing.txt --pending signoff/pending
+	  --timing $(FLOW)/reports/7_eco_timing.txt --pending tb/pending
 
 include ci.mk
 

@@ -162,3 +162,9 @@ max = 80000
 [[goal]]
 figure = "die_area_um2"
 max = 69326
+
+# release 1.1: power in mode A at TT on the workload, with each SRAM's 1.6 mW above;
+# release 1.0 drew 167.2 mW, 95.2 mW of it at SRAM clock pins that ran on every edge
+[[goal]]
+figure = "power_mw"
+max = 90

@@ -112,7 +112,7 @@ EOF
       printf 'global routing overflow 0\nrouter violations 3\n' > "$work/route_summary.txt"
       expect_fail route 'router violations 3' \
         "$python" scripts/check_route.py --summary "$work/route_summary.txt" \
-        --timing "$flow/reports/7_eco_timing.txt" --pending signoff/pending
+        --timing "$flow/reports/7_eco_timing.txt" --pending tb/pending
       ;;
     gray)
       # mode A's constraints without the bound on the capture FIFO's Gray write pointer
