@@ -298,7 +298,8 @@ module astoria_tae #(
     .detector_write_data     (detector_write_data),
     .read_data               (read_data),
     .read_valid              (read_valid),
-    .fill_half               (capture_write_half)
+    .fill_half               (capture_write_half),
+    .scan_enable             (scan_enable)
   );
 
   // engines
