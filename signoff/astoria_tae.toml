@@ -152,6 +152,14 @@ patch = "tests/faults/late_capture_hold.patch"
 command = "make -f tests/Makefile gray GRAY_RUNS=dfe_reset:1"
 says = "outside the receiving side's hold"
 
+# SRAM clock gate of macro 0 passing every core edge; the testbench alone passes on it, the
+# SRAM clock monitor around it does not
+[[fault]]
+name = "sram_gate_stuck_enable"
+patch = "tests/faults/sram_gate_stuck_enable.patch"
+command = "make -f tests/Makefile sram_clock SRAM_CLOCK_RUNS=workload"
+says = "u_capture_p0_a0_b0 clock edge with ce_in 0"
+
 # Gray write pointer without its datapath bound
 [[fault]]
 name = "unbounded_write_gray"

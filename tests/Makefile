@@ -1,4 +1,4 @@
-# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|clock_mux_gates]
+# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|sram_clock|clock_mux_gates]
 
 THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
 ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
@@ -15,7 +15,7 @@ CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
 MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-TESTS := clock_mux reset burst gray
+TESTS := clock_mux reset burst gray sram_clock
 
 .PHONY: all $(TESTS) clock_mux_gates check-tools
 
@@ -122,3 +122,35 @@ gray: check-tools $(CELLS)
 	done; \
 	test $$failed -eq 0 || { echo "GRAY POINTERS FAIL: $$failed runs"; exit 1; }
 	@echo "gray: passed"
+
+# Every SRAM macro's clock pin watched against its pin_enable (tests/sram_clock/tb_sram_clock.sv)
+# while the top-level testbench runs a case. A run is a test name, then after a colon the scenarios
+# that it must contain besides the traffic ones: switch (a core clock switch in traffic) and reset
+# (a core reset in traffic). SRAM_CLOCK_SOURCES replaces the design's files, for a planted fault.
+SRAM_CLOCK_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
+SRAM_CLOCK_RUNS ?= workload clock_switch:switch core_reset:reset mode_b early_path
+
+sram_clock: check-tools $(CELLS)
+	mkdir -p $(BUILD)/sram_clock
+	@failed=0; \
+	for run in $(SRAM_CLOCK_RUNS); do \
+	  test_name=$${run%%:*}; expect=; \
+	  case $$run in *:*) expect=+sram_clock_expect=$${run#*:} ;; esac; \
+	  printf '%s\n' +incdir+$(ROOT)/rtl +test=$$test_name $$expect $(ROOT)/tests/unit/fft_fakeram.v \
+	    $(CELLS) $(SRAM_CLOCK_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/sram_clock/tb_sram_clock.sv \
+	    > $(BUILD)/sram_clock/$$test_name.f; \
+	  log=$(BUILD)/sram_clock/$$test_name.log; \
+	  start=$$(date +%s); \
+	  (cd $(ROOT) && $(call simulate,$(BUILD)/sram_clock/$$test_name.f,tb_sram_clock,$(SEED))) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -m 6 'SRAM CLOCK FAIL at' $$log; \
+	  grep -E '^(sram_clock:|SRAM CLOCK PASS|SRAM CLOCK FAIL:|BENCH)' $$log | sed "s/^/$$test_name: /"; \
+	  if test $$status -eq 0 && grep -q -x 'BENCH PASS' $$log && grep -q -x 'SRAM CLOCK PASS' $$log \
+	    && ! grep -q -E 'SRAM CLOCK FAIL|BENCH FAIL' $$log; then \
+	    echo "sram_clock: $$test_name passed ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "sram_clock: $$test_name FAILED (exit $$status, log $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "SRAM CLOCK FAIL: $$failed runs"; exit 1; }
+	@echo "sram_clock: passed"

@@ -12,7 +12,8 @@ flow=${FLOW:-build/flow}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold pin_marks)
+cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
+  pin_marks)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -212,6 +213,20 @@ EOF
       expect_fail gray_hold 'write_pointer received 00000 after [01]+ outside the receiving side.s hold' \
         make --no-print-directory -f tests/Makefile gray BUILD="$work/tests" GRAY_RUNS=dfe_reset:1 \
         GRAY_SOURCES="$(design_sources "$work/gray_hold_rtl/tae_capture.sv")"
+      ;;
+    sram_gate)
+      # the clock gate of SRAM macro 0 passes every core edge (the sign-off fault
+      # sram_gate_stuck_enable); the testbench alone passes on it
+      mkdir -p "$work/sram_gate_rtl"
+      if ! patch -s -o "$work/sram_gate_rtl/tae_buffers.sv" rtl/tae_buffers.sv \
+        < tests/faults/sram_gate_stuck_enable.patch > "$work/sram_gate_patch.log" 2>&1; then
+        echo "bad_inputs: sram_gate: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail sram_gate 'u_capture_p0_a0_b0 clock edge with ce_in 0' \
+        make --no-print-directory -f tests/Makefile sram_clock BUILD="$work/tests" SRAM_CLOCK_RUNS=workload \
+        SRAM_CLOCK_SOURCES="$(design_sources "$work/sram_gate_rtl/tae_buffers.sv")"
       ;;
     *)
       echo "bad_inputs: no case $case"
