@@ -88,7 +88,7 @@ $(FLOW)/stamps/%.sha: FORCE
 $(FLOW)/stamps/synth.sha: $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl
 $(FLOW)/stamps/floorplan.sha: $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 $(FLOW)/stamps/grid.sha: $(FLOW)/2_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON)
-$(FLOW)/stamps/place.sha: $(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+$(FLOW)/stamps/place.sha: $(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 
 $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sha
 	@test -n "$(FLOW_SDC)" || { echo "no constraints for $(FLOW_MODES) in $(FLOW_SDC_DIR)"; exit 1; }
@@ -309,6 +309,7 @@ unit:
 	$(PYTHON) tests/unit/detector_test.py
 	$(PYTHON) tests/unit/fraction_test.py
 	$(PYTHON) tests/unit/sequencer_test.py
+	$(PYTHON) tests/census/test_census.py
 
 # each of the project's own checks once on an input with a planted fault; reads the routed layout
 bad-inputs: $(FLOW)/final.odb

@@ -146,17 +146,44 @@ foreach register [lsort -unique $output_registers] {
 }
 detailed_placement
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked well before the registers,
-# so their clock pins are left out of it and each is hung on the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    set pin [$inst findITerm clk]
-    $pin disconnect
-    lappend sram_clock_pins $pin
+# SRAM clock gates
+# Each macro's gate is moved to the macro's clock pin, and its clock pin is left off the tree, to
+# be tapped afterwards from a point early enough that the macro is clocked ahead of its pin-side
+# registers by the offset that its hold needs. The macro's gates take the SLVT ICGx4, which drives
+# the 25 fF clock pin in a third of the RVT ICGx2's delay and keeps the gated registers' branches
+# short.
+proc clock_gate_of {macro} {
+  set net [[$macro findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set inst [[net_driver $net] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      break
+    }
+    set net [[input_pin $inst] getNet]
   }
+  error "cts: no clock gate drives [$macro getName]/clk"
 }
+
+set sram_gates {}
+set sram_gate_master ICGx4_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  $gate swapMaster [$db findMaster $sram_gate_master]
+  foreach kind {address data} {
+    [$block findInst [regsub {u_sram_gate} [$gate getName] u_${kind}_gate]] swapMaster [$db findMaster $sram_gate_master]
+  }
+  set box [[$inst findITerm clk] getBBox]
+  $gate setLocation [expr {[$box xMin] - 2 * [[$gate getMaster] getWidth]}] [$box yMin]
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates [list $inst $gate]
+}
+detailed_placement
 
 # clock trees
 # One tree is built below the core clock mux and serves both functional modes. The shift mode's
@@ -227,27 +254,26 @@ lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[[$mux
   -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
   -buffer_name core_root_driver -net_name core_root_net]
 
-# SRAM clocks on the tree
-# Each macro gets a copy of the leaf cell that clocks most of its pin-side registers, fed from the
-# same net as that leaf and placed at the macro's clock pin, so that the macro is clocked with the
-# registers that drive it. The macro's pin load is larger than a leaf's, so each copy is then sized,
-# and fed from the leaf's net or the one above it, to bring the macro's arrival closest to that of
-# the leaf's registers at the slow corner.
-proc pin_side_leaf {macro} {
-  set count [dict create]
+# SRAM clock taps
+# Each gate's clock comes from a tap buffer on the SRAM feeder's net, so the SRAM clocks form a
+# branch of their own that leaves the register tree below its root driver. Each tap size is tried,
+# and the one that brings the macro's clock pin ahead of its earliest pin-side register by the
+# smallest offset at or above the minimum at FF is kept.
+proc sram_registers {macro} {
+  set registers {}
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
       continue
     }
     set register [source_register [$iterm getNet]]
     if {$register ne ""} {
-      dict incr count [[[$register findITerm CLK] getNet] getName]
+      lappend registers $register
     }
   }
-  if {![dict size $count]} {
-    error "cts: no pin-side register clocks [$macro getName]"
+  if {![llength $registers]} {
+    error "cts: no pin-side register drives [$macro getName]"
   }
-  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+  return [lsort -unique $registers]
 }
 
 proc late_rise_arrival {pin scene} {
@@ -262,89 +288,146 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# SRAM feeder
+# One strong buffer beside the root driver carries the clock to the taps that are fed from the
+# top of the tree.
+set mux_output [[[$block findInst u_core_clock.u_test_select.u_cell] findITerm Y] getNet]
+set root_driver ""
+foreach iterm [$mux_output getITerms] {
+  if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+    set root_driver [$iterm getInst]
+  }
+}
+if {$root_driver eq ""} {
+  error "cts: no root driver on [$mux_output getName]"
+}
+set sram_feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] sram_clock_feeder]
+$sram_feeder setLocation {*}[centre $root_driver]
+$sram_feeder setPlacementStatus PLACED
+[input_pin $sram_feeder] connect [[output_pin $root_driver] getNet]
+set sram_feeder_net [odb::dbNet_create $block sram_clock_feeder_net]
+$sram_feeder_net setSigType CLOCK
+[output_pin $sram_feeder] connect $sram_feeder_net
+
 set timing_scene [lindex $modes 0]_SS
-set hand_clock_cells {}
-set sram_copies {}
-foreach pin $sram_clock_pins {
-  set macro [$pin getInst]
-  set leaf [$block findNet [pin_side_leaf $macro]]
-  set leaf_cell [[net_driver $leaf] getInst]
-  if {![is_repeater $leaf_cell]} {
-    $pin connect $leaf
-    continue
-  }
-  set copy [odb::dbInst_create $block [$leaf_cell getMaster] "[$macro getName].clock_leaf"]
-  set box [$pin getBBox]
-  $copy setLocation [$box xMin] [$box yMin]
-  $copy setPlacementStatus PLACED
-  [input_pin $copy] connect [[input_pin $leaf_cell] getNet]
-  set net [odb::dbNet_create $block "[$macro getName].clock"]
+set offset_scene [lindex $modes 0]_FF
+set hand_clock_cells [list $sram_feeder]
+set sram_taps {}
+foreach entry $sram_gates {
+  lassign $entry macro gate
+  set tap [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] "[$macro getName].clock_tap"]
+  set box [[$gate findITerm CLK] getBBox]
+  $tap setLocation [expr {[$box xMin] - 2 * [[$tap getMaster] getWidth]}] [$box yMin]
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "[$macro getName].clock_tap_net"]
   $net setSigType CLOCK
-  [output_pin $copy] connect $net
-  $pin connect $net
-  lappend hand_clock_cells $copy
-  set leaf_pins {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend leaf_pins [pin_name $iterm]
-    }
-  }
-  lappend sram_copies [list $copy $pin $leaf_pins]
+  [output_pin $tap] connect $net
+  [$gate findITerm CLK] connect $net
+  lappend hand_clock_cells $tap
+  lappend sram_taps [list $macro $gate $tap]
 }
 detailed_placement
-# Each copy takes the size and the feed, the leaf's own input net or the net above it, that bring
-# the macro's arrival nearest the mean arrival of the leaf's registers; returns the largest miss.
-proc tune_sram_copies {sram_copies} {
-  global timing_scene clock_buffers db block
-  estimate_parasitics -placement
-  # the leaf of each macro's pin-side registers as the tree now stands, and its registers' mean
-  set aims {}
-  set feeds {}
-  foreach entry $sram_copies {
-    set leaf [$block findNet [pin_side_leaf [[lindex $entry 1] getInst]]]
-    set arrivals {}
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend arrivals [late_rise_arrival [pin_name $iterm] $timing_scene]
-      }
-    }
-    lappend aims [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set net [[input_pin [[net_driver $leaf] getInst]] getNet]
-    set parent_driver [[net_driver $net] getInst]
-    lappend feeds [expr {[is_repeater $parent_driver] ? [list $net [[input_pin $parent_driver] getNet]] : [list $net]}]
+
+# A tap sits beside the driver of its feed, so that the feed carries only a short wire more and
+# the tap drives the long one to its gate. Past the relay distance a relay buffer halfway along
+# splits that wire, whose delay grows with the square of its length.
+set relay_distance 80.0
+set relay_master BUFx12f_ASAP7_75t_SL
+set sram_relays [dict create]
+proc place_tap {entry net} {
+  global block db relay_distance relay_master sram_relays hand_clock_cells
+  lassign $entry macro gate tap
+  set input [input_pin $tap]
+  $input disconnect
+  $input connect $net
+  lassign [centre [[net_driver $net] getInst]] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  set box [[$gate findITerm CLK] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $micron}]
+  set name [$macro getName]
+  set gate_net [[$gate findITerm CLK] getNet]
+  if {$distance > $relay_distance && ![dict exists $sram_relays $name]} {
+    set relay [odb::dbInst_create $block [$db findMaster $relay_master] "$name.clock_relay"]
+    set relay_net [odb::dbNet_create $block "$name.clock_relay_net"]
+    $relay_net setSigType CLOCK
+    [output_pin $tap] disconnect
+    [output_pin $tap] connect $relay_net
+    [input_pin $relay] connect $relay_net
+    [output_pin $relay] connect $gate_net
+    dict set sram_relays $name $relay
+  } elseif {$distance <= $relay_distance && [dict exists $sram_relays $name]} {
+    set relay [dict get $sram_relays $name]
+    set relay_net [[input_pin $relay] getNet]
+    [output_pin $relay] disconnect
+    [input_pin $relay] disconnect
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy $relay_net
+    [output_pin $tap] disconnect
+    [output_pin $tap] connect $gate_net
+    dict unset sram_relays $name
   }
-  set best [lmap entry $sram_copies {list 1e9 "" ""}]
-  foreach level {0 1} {
-    foreach entry $sram_copies feed $feeds {
-      set input [input_pin [lindex $entry 0]]
-      $input disconnect
-      $input connect [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
+  if {[dict exists $sram_relays $name]} {
+    [dict get $sram_relays $name] setLocation [expr {($x + [$box xMin]) / 2}] [expr {($y + [$box yMin]) / 2}]
+    [dict get $sram_relays $name] setPlacementStatus PLACED
+  }
+}
+
+# returns the smallest offset at FF over the macros
+proc tune_sram_taps {sram_taps} {
+  global offset_scene clock_buffers db sram_offset_min sram_feeder_net
+  estimate_parasitics -placement
+  set earliest {}
+  set feeds {}
+  set clock_pins {}
+  foreach entry $sram_taps {
+    lassign $entry macro gate tap
+    set registers [sram_registers $macro]
+    lappend earliest [tcl::mathfunc::min {*}[lmap register $registers {
+      late_rise_arrival [pin_name [$register findITerm CLK]] $offset_scene
+    }]]
+    lappend feeds [list $sram_feeder_net]
+    lappend clock_pins [pin_name [$macro findITerm clk]]
+  }
+  set best [lmap entry $sram_taps {list -1e9 "" ""}]
+  set depth [tcl::mathfunc::max {*}[lmap feed $feeds {llength $feed}]]
+  for {set level 0} {$level < $depth} {incr level} {
+    foreach entry $sram_taps feed $feeds {
+      place_tap $entry [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
     }
     foreach master $clock_buffers {
-      foreach entry $sram_copies {
-        [lindex $entry 0] swapMaster [$db findMaster $master]
+      foreach entry $sram_taps {
+        [lindex $entry 2] swapMaster [$db findMaster $master]
       }
       estimate_parasitics -placement
       set i 0
-      foreach entry $sram_copies aim $aims feed $feeds {
-        set miss [expr {abs([late_rise_arrival [pin_name [lindex $entry 1]] $timing_scene] - $aim)}]
-        if {$miss < [lindex $best $i 0]} {
-          lset best $i [list $miss $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
+      foreach pin $clock_pins aim $earliest feed $feeds {
+        set offset [expr {$aim - [late_rise_arrival $pin $offset_scene]}]
+        set held [lindex $best $i 0]
+        # the smallest offset at or above the minimum, or else the largest
+        if {($offset >= $sram_offset_min && ($held < $sram_offset_min || $offset < $held))
+            || ($held < $sram_offset_min && $offset > $held)} {
+          lset best $i [list $offset $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
         }
         incr i
       }
     }
+    if {[tcl::mathfunc::min {*}[lmap choice $best {lindex $choice 0}]] >= $sram_offset_min} {
+      break
+    }
   }
-  foreach entry $sram_copies choice $best {
-    set input [input_pin [lindex $entry 0]]
-    $input disconnect
-    $input connect [lindex $choice 2]
-    [lindex $entry 0] swapMaster [$db findMaster [lindex $choice 1]]
+  foreach entry $sram_taps choice $best {
+    place_tap $entry [lindex $choice 2]
+    [lindex $entry 2] swapMaster [$db findMaster [lindex $choice 1]]
+    puts [format "cts: %s offset %.1f ps at FF, tap %s on %s" [[lindex $entry 0] getName] \
+      [lindex $choice 0] [lindex $choice 1] [[lindex $choice 2] getName]]
   }
-  set sram_miss [tcl::mathfunc::max 0 {*}[lmap choice $best {lindex $choice 0}]]
-  return $sram_miss
+  detailed_placement
+  estimate_parasitics -placement
+  return [tcl::mathfunc::min {*}[lmap choice $best {lindex $choice 0}]]
 }
-set sram_miss [tune_sram_copies $sram_copies]
+set sram_offset [tune_sram_taps $sram_taps]
 
 # early branch for the output registers
 # A feeder buffer beside a driver of the core tree sends the clock across the core to a trunk
@@ -460,22 +543,32 @@ foreach master $clock_buffers {
 }
 lassign $trunk_choice master latest
 $trunk swapMaster [$db findMaster $master]
-set_dont_touch [lmap inst $hand_clock_cells {$inst getName}]
+set_dont_touch [lmap inst [concat $hand_clock_cells [dict values $sram_relays]] {$inst getName}]
 set_dont_touch $port_buffers
 
 # the loads added to the tree are evened out
 repair_clock_tree -max_skew $cts_max_skew
 
-# Evening out the tree moves the registers' arrivals, so the SRAM copies are tuned again to the tree
+# Evening out the tree moves the registers' arrivals, so the SRAM taps are tuned again to the tree
 # as it now stands.
-foreach entry $sram_copies {
-  [lindex $entry 0] setDoNotTouch 0
+foreach entry $sram_taps {
+  [lindex $entry 2] setDoNotTouch 0
 }
-set sram_miss [tune_sram_copies $sram_copies]
-foreach entry $sram_copies {
-  [lindex $entry 0] setDoNotTouch 1
+foreach relay [dict values $sram_relays] {
+  $relay setDoNotTouch 0
 }
-puts [format "cts: %d SRAM clock pins on the register tree, within %.1f ps of their leaves" [llength $sram_copies] $sram_miss]
+set sram_offset [tune_sram_taps $sram_taps]
+foreach entry $sram_taps {
+  [lindex $entry 2] setDoNotTouch 1
+}
+foreach relay [dict values $sram_relays] {
+  $relay setDoNotTouch 1
+}
+puts [format "cts: %d SRAM clock gates tapped early, smallest offset %.1f ps at FF (minimum %.1f)" \
+  [llength $sram_taps] $sram_offset $sram_offset_min]
+if {$sram_offset < $sram_offset_min} {
+  puts "cts: warning: an SRAM clock offset is below its minimum"
+}
 puts [format "cts: %d output registers on %d early buffers from %s, latest at %.1f ps after %d trials" \
   [llength $output_clock_pins] $group [$tap getName] $latest $trials]
 

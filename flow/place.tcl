@@ -57,6 +57,10 @@ if {$excess > 0} {
   repair_timing -setup -setup_margin $setup_margin
   detailed_placement
 }
+
+# spare cells
+source flow/spares.tcl
+detailed_placement
 check_placement -report_file_name $reports/4_place_legality.txt
 
 # reports

@@ -127,3 +127,9 @@ set place_seed 7
 # Repair aims 50 ps past the period at placement, because the tree, skew and routing take
 # 30 to 60 ps that ideal clocks don't show.
 set setup_margin 50.0
+
+# clock tree
+# Each SRAM clock pin runs ahead of its earliest pin-side register by at least this offset at FF,
+# taken between late arrivals, so that the macro's 50 ps hold is met without hold buffers
+# (specification, SRAM clock timing).
+set sram_offset_min 35.0

@@ -16,6 +16,7 @@ set insertion_limit 380
 set skew_limit 60
 set output_register_limit 290
 set core_root_pin u_core_clock.u_test_select.u_cell/Y
+set sram_offset_limits [dict create SS {20 250} TT {30 250} FF [list $sram_offset_min 250]]
 set output_ports {timing_word[*] timing_valid}
 
 set ::clock_tree_built 1
@@ -93,15 +94,12 @@ foreach mode $required_modes {
   set root_late [lindex [dict get $root $clock] 1]
   set section "$mode $corner $clock"
 
-  # sinks: every register and SRAM clock pin below the root, the mux's own registers aside
+  # sinks: every register below the root, the mux's own registers aside
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match u_core_clock.* [get_full_name [get_cells -of_objects $pin]]]} {
       lappend sinks $pin
     }
-  }
-  foreach cell [get_cells -filter "ref_name == $macro_master" *] {
-    lappend sinks [get_pins -of_objects $cell -filter "name == clk"]
   }
   set latest ""
   set earliest ""
@@ -158,6 +156,55 @@ foreach mode $required_modes {
   }
   lappend lines "  latest sink   $latest"
   lappend lines "  earliest sink $earliest"
+
+  # SRAM clock pins, a group of their own
+  # Each macro's offset is the late arrival of its earliest pin-side register less that of its
+  # clock pin; the window is the specification's.
+  lassign [dict get $sram_offset_limits $corner] offset_low offset_high
+  set offsets {}
+  foreach cell [get_cells -filter "ref_name == $macro_master" *] {
+    set macro [get_full_name $cell]
+    set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+    set arrivals [rise_arrivals [get_full_name $clock_pin] $scene]
+    if {![dict exists $arrivals $clock]} {
+      lappend misses "$section: no arrival of $clock at $macro/clk"
+      continue
+    }
+    set sram_late [lindex [dict get $arrivals $clock] 1]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set registers [get_cells [all_fanin -to $inputs -startpoints_only -only_cells -flat]]
+    set register_late {}
+    foreach register $registers {
+      if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+        continue
+      }
+      set pin [get_pins -of_objects $register -filter "name == CLK"]
+      set register_arrivals [rise_arrivals [get_full_name $pin] $scene]
+      if {[dict exists $register_arrivals $clock]} {
+        lappend register_late [lindex [dict get $register_arrivals $clock] 1]
+      }
+    }
+    if {![llength $register_late]} {
+      lappend misses "$section: no pin-side register of $macro"
+      continue
+    }
+    set offset [expr {[tcl::mathfunc::min {*}$register_late] - $sram_late}]
+    lappend offsets $offset
+    lappend lines [format "  sram %-28s clock %7.1f ps  registers from %7.1f  offset %6.1f" \
+      $macro $sram_late [tcl::mathfunc::min {*}$register_late] $offset]
+  }
+  if {[llength $offsets] != 24} {
+    lappend misses "$section: [llength $offsets] SRAM offsets, 24 macros"
+  } else {
+    lappend lines [format "  %-34s %8.1f ps  window %5.1f to %5.1f" "SRAM offset, smallest" \
+      [tcl::mathfunc::min {*}$offsets] $offset_low $offset_high]
+    lappend lines [format "  %-34s %8.1f ps" "SRAM offset, largest" [tcl::mathfunc::max {*}$offsets]]
+    foreach offset $offsets {
+      if {$offset < $offset_low || $offset > $offset_high} {
+        lappend misses "$section SRAM offset [format %.1f $offset] outside $offset_low to $offset_high"
+      }
+    }
+  }
 }
 
 set out [open $report_file w]
