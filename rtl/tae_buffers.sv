@@ -110,8 +110,8 @@ module tae_buffers (
   logic [MACROS-1:0] sram_clock;
   logic [MACROS-1:0] address_clock;
   logic [MACROS-1:0] data_clock;
-  logic [7:0]        pin_address [MACROS];
-  logic [127:0]      pin_data [MACROS];
+  logic [MACROS-1:0][7:0]   pin_address;
+  logic [MACROS-1:0][127:0] pin_data;
   logic [127:0]      macro_data [MACROS];
 
   assign capture_hit = {{(MACROS - SCRATCH * 4){1'b0}}, capture_pending};
