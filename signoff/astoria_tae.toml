@@ -160,6 +160,14 @@ patch = "tests/faults/sram_gate_stuck_enable.patch"
 command = "make -f tests/Makefile sram_clock SRAM_CLOCK_RUNS=workload"
 says = "u_capture_p0_a0_b0 clock edge with ce_in 0"
 
+# dfe reset that never raises the dfe side's FIFO reset request (a mutant that the testbench alone
+# passes); the pointer monitor around the testbench sees the restart outside the core side's hold
+[[fault]]
+name = "lost_dfe_request"
+patch = "tests/faults/lost_dfe_request.patch"
+command = "make -f tests/Makefile gray GRAY_RUNS=dfe_reset:1"
+says = "outside the receiving side's hold"
+
 # Gray write pointer without its datapath bound
 [[fault]]
 name = "unbounded_write_gray"

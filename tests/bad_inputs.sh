@@ -13,7 +13,7 @@ python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  pin_marks)
+  dfe_request pin_marks)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -213,6 +213,20 @@ EOF
       expect_fail gray_hold 'write_pointer received 00000 after [01]+ outside the receiving side.s hold' \
         make --no-print-directory -f tests/Makefile gray BUILD="$work/tests" GRAY_RUNS=dfe_reset:1 \
         GRAY_SOURCES="$(design_sources "$work/gray_hold_rtl/tae_capture.sv")"
+      ;;
+    dfe_request)
+      # a dfe reset no longer raises the dfe side's FIFO reset request (the sign-off fault
+      # lost_dfe_request, a mutant that the testbench alone passes)
+      mkdir -p "$work/dfe_request_rtl"
+      if ! patch -s -o "$work/dfe_request_rtl/tae_capture.sv" rtl/tae_capture.sv \
+        < tests/faults/lost_dfe_request.patch > "$work/dfe_request_patch.log" 2>&1; then
+        echo "bad_inputs: dfe_request: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail dfe_request 'write_pointer received 00000 after [01]+ outside the receiving side.s hold' \
+        make --no-print-directory -f tests/Makefile gray BUILD="$work/tests" GRAY_RUNS=dfe_reset:1 \
+        GRAY_SOURCES="$(design_sources "$work/dfe_request_rtl/tae_capture.sv")"
       ;;
     sram_gate)
       # the clock gate of SRAM macro 0 passes every core edge (the sign-off fault
