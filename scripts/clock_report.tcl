@@ -16,7 +16,8 @@ set insertion_limit 380
 set skew_limit 60
 set output_register_limit 290
 set core_root_pin u_core_clock.u_test_select.u_cell/Y
-set sram_offset_limits [dict create SS {20 250} TT {30 250} FF [list $sram_offset_min 250]]
+set sram_hold_margin 15
+set sram_offset_limit 250
 set output_ports {timing_word[*] timing_valid}
 
 set ::clock_tree_built 1
@@ -97,7 +98,8 @@ foreach mode $required_modes {
   # sinks: every register below the root, the mux's own registers aside
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match u_core_clock.* [get_full_name [get_cells -of_objects $pin]]]} {
+    set cell [get_cells -of_objects $pin]
+    if {![string match u_core_clock.* [get_full_name $cell]] && [get_property $cell ref_name] ne $macro_master} {
       lappend sinks $pin
     }
   }
@@ -159,9 +161,11 @@ foreach mode $required_modes {
 
   # SRAM clock pins, a group of their own
   # Each macro's offset is the late arrival of its earliest pin-side register less that of its
-  # clock pin; the window is the specification's.
-  lassign [dict get $sram_offset_limits $corner] offset_low offset_high
+  # clock pin. Its minimum is the offset at which the worst hold slack at the macro's inputs would
+  # be the margin, which the specification derives from the macro's own shortest data path; it is
+  # judged at TT and FF, and reported at SS.
   set offsets {}
+  set judged [expr {$corner in {TT FF}}]
   foreach cell [get_cells -filter "ref_name == $macro_master" *] {
     set macro [get_full_name $cell]
     set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
@@ -172,10 +176,9 @@ foreach mode $required_modes {
     }
     set sram_late [lindex [dict get $arrivals $clock] 1]
     set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
-    set registers [get_cells [all_fanin -to $inputs -startpoints_only -only_cells -flat]]
     set register_late {}
-    foreach register $registers {
-      if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+    foreach register [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+      if {[get_full_name $register] eq "" || ![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
         continue
       }
       set pin [get_pins -of_objects $register -filter "name == CLK"]
@@ -184,26 +187,31 @@ foreach mode $required_modes {
         lappend register_late [lindex [dict get $register_arrivals $clock] 1]
       }
     }
-    if {![llength $register_late]} {
-      lappend misses "$section: no pin-side register of $macro"
+    set hold 1e9
+    foreach pin $inputs {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    if {![llength $register_late] || $hold >= 1e9} {
+      lappend misses "$section: no pin-side register or hold check of $macro"
       continue
     }
     set offset [expr {[tcl::mathfunc::min {*}$register_late] - $sram_late}]
+    set minimum [expr {$offset - ($hold - $sram_hold_margin)}]
     lappend offsets $offset
-    lappend lines [format "  sram %-28s clock %7.1f ps  registers from %7.1f  offset %6.1f" \
-      $macro $sram_late [tcl::mathfunc::min {*}$register_late] $offset]
+    set verdict [expr {!$judged ? "reported" : ($offset >= $minimum && $offset <= $sram_offset_limit ? "pass" : "MISS")}]
+    lappend lines [format "  sram %-34s clock %6.1f  registers from %6.1f  offset %5.1f  minimum %5.1f  hold %5.1f  %s" \
+      $macro $sram_late [tcl::mathfunc::min {*}$register_late] $offset $minimum $hold $verdict]
+    if {$verdict eq "MISS"} {
+      lappend misses "$section SRAM $macro offset [format %.1f $offset] outside [format %.1f $minimum] to $sram_offset_limit"
+    }
   }
   if {[llength $offsets] != 24} {
     lappend misses "$section: [llength $offsets] SRAM offsets, 24 macros"
   } else {
-    lappend lines [format "  %-34s %8.1f ps  window %5.1f to %5.1f" "SRAM offset, smallest" \
-      [tcl::mathfunc::min {*}$offsets] $offset_low $offset_high]
-    lappend lines [format "  %-34s %8.1f ps" "SRAM offset, largest" [tcl::mathfunc::max {*}$offsets]]
-    foreach offset $offsets {
-      if {$offset < $offset_low || $offset > $offset_high} {
-        lappend misses "$section SRAM offset [format %.1f $offset] outside $offset_low to $offset_high"
-      }
-    }
+    lappend lines [format "  %-34s %8.1f to %.1f ps" "SRAM offsets" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
 

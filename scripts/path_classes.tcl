@@ -27,6 +27,9 @@ proc path_class {start end} {
   if {[string match "*/SI" $end]} {
     return "scan shift"
   }
+  if {[string match "*/ENA" $end]} {
+    return "gate enable"
+  }
   if {[string match "*stage1_reg*/D" $end]} {
     return "crossing bound"
   }
@@ -87,12 +90,14 @@ foreach mode $modes {
   set macros [get_cells -hierarchical *u_macro]
   set stages [get_pins -hierarchical *stage1_reg*/D]
   set butterflies [get_pins -hierarchical u_fft.u_butterfly*/D]
+  set enables [get_pins -hierarchical *_gate.u_cell/ENA]
   foreach {class filter} [list \
       "port in" [list -from [all_inputs]] \
       "port out" [list -to [all_outputs]] \
       "SRAM read" [list -from $macros] \
       "SRAM write" [list -to $macros] \
       "butterfly" [list -to $butterflies] \
+      "gate enable" [list -to $enables] \
       "crossing bound" [list -to $stages]] {
     set found [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack -scenes $scene {*}$filter]
     if {![llength $found]} {
