@@ -461,8 +461,13 @@ $trunk_net setSigType CLOCK
 place_at_centre $trunk $output_clock_pins
 lappend hand_clock_cells $feeder $trunk
 set group 0
-for {set i 0} {$i < [llength $output_clock_pins]} {incr i 32} {
-  set pins [lrange $output_clock_pins $i [expr {$i + 31}]]
+# The registers are shared evenly among the groups, so that the group buffers carry equal loads
+# and the branch's registers arrive together: a group of one, ahead of the rest, would take the
+# setup of an input path into the early registers.
+set group_count [expr {([llength $output_clock_pins] + 31) / 32}]
+set group_size [expr {([llength $output_clock_pins] + $group_count - 1) / $group_count}]
+for {set i 0} {$i < [llength $output_clock_pins]} {incr i $group_size} {
+  set pins [lrange $output_clock_pins $i [expr {$i + $group_size - 1}]]
   set buffer [odb::dbInst_create $block [$db findMaster $group_master] output_clock_$group]
   set net [odb::dbNet_create $block output_clock_${group}_net]
   $net setSigType CLOCK
