@@ -8,7 +8,8 @@ plan against the requirements gave rows 12 to 17. Nothing was run in either
 review. Rows 18 and later come from reading the finished design, and each
 failing case was run on the design as it stood before the fix. The last two columns name the test or run that covers each fix and
 say whether it is in the repository at this revision and passes. A later change to the
-architecture is reviewed in the same way and adds its rows here.
+architecture is reviewed in the same way and adds its rows here. Rows 21 to 24 come from
+reading the plan of release 1.1 against the requirements, by reading only.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +235,64 @@ architecture is reviewed in the same way and adds its rows here.
        answer, so each stays listed.
      - ``tests/mutants``, ``make mutant-proofs`` (fails: no answer)
      - no
+
+   * - 21
+     - SRAM clock offset at the hold corner. A write to a scratch macro at
+       FF: the pin-side register's clock-to-output and wire plus the SRAM's
+       early clock must cover the 50 ps hold, 8 ps uncertainty and the
+       derate below the common point. The SRAM view is typical only, so its
+       50 ps holds at FF while the offset, built from cells, shrinks, and one
+       figure budgeted at SS falls short at FF, putting hold buffers back on
+       up to 3,312 pins.
+     - serious
+     - The offset is derived as a minimum at FF and TT and reported for each
+       macro at SS, TT and FF (specification, section "SRAM clock offset").
+     - the clock report's SRAM group at SS, TT and FF on the extracted route
+       (``make clock-report-route``); sign-off hold at FF; the hold buffers
+       counted by class before and after (``scripts/netlist_census.py``,
+       run record "Release 1.1: power and area at the SRAM pins")
+     - yes
+   * - 22
+     - Gated groups lose the synchronous reset. A core reset in mid-slot
+       reaches the sequencer's loop-filter state, but with no load during
+       reset the gate stays closed, so the reset value is never clocked in
+       and the next timing word starts from stale or unknown state.
+     - serious
+     - A gated group that resets synchronously is enabled by its load enable
+       or the unit's pipelined reset. The groups gated in release 1.1, the
+       macros' address and data registers, have no reset, and no group with
+       a reset was gated.
+     - ``test=core_reset`` with the SRAM clock monitor (a reset in traffic);
+       the four-state power-up simulation ``tests/reset``
+     - yes
+   * - 23
+     - Combinational gate enables cost setup. The gate's enable must settle
+       earlier than a register's D by the gate's lead and setup, so a group
+       loaded on a long compare or a capture write crossing the band can
+       become the worst path and lose the 1.0 margin.
+     - serious
+     - A group is gated only where its enable path, timed to the gate in
+       mode A at SS, keeps the 1.0 margin; otherwise the enable comes from a
+       register or the mux stays. Only the macros' address and data groups
+       were gated; the SRAM gates take a register.
+     - sign-off setup in mode A at SS; ``make path-classes``, with the gate
+       enables as a class of their own
+     - yes
+   * - 24
+     - A gate that passes extra edges is invisible. An enable stuck high or
+       wired to the wrong term changes no output, since ``ce_in`` still
+       decides each access, yet four such capture gates take the block from
+       about 77 to about 92 mW, over the goal, and only the last sign-off run
+       would show it.
+     - serious
+     - A project simulation watches every macro around the unchanged
+       testbench: outside shift each rising edge at a macro clock pin has
+       ``ce_in`` high, and each cycle with ``pin_enable`` high gives exactly
+       one edge; it reports each macro's edge count and runs in CI.
+     - ``tests/sram_clock`` (``make -f tests/Makefile sram_clock``), seen to
+       fail on the sign-off fault ``sram_gate_stuck_enable`` and the
+       bad-input case ``sram_gate``; sign-off power
+     - yes
 
 The reviews found no fault in the bank map (every radix-4 block of every pass
 in four banks), the memory capacities, the six ping-pong passes ending in the

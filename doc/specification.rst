@@ -657,6 +657,103 @@ Case analysis holds a disabled gate's enable at 0 and never an enabled one at
 at 1. The shift constraints still declare ``clk_hi`` and ``clk_lo``, which
 clock the mux's own registers.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instantiated ``tae_clock_gate`` whose test enable is
+``scan_enable``, so every gated register and macro is clocked in shift. A gate
+passes the edge that follows a cycle in which its enable was high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable
+     - Clocks
+   * - ``u_fft_clock_gate``, ``u_correlator_clock_gate``,
+       ``u_detector_clock_gate``
+     - 3
+     - the engine's run flag from the sequencer
+     - each engine's registers
+   * - ``u_buffers.g_pins[i].u_sram_gate``
+     - 24
+     - ``pin_enable[i]``, a register
+     - macro ``i``'s clock pin
+   * - ``u_buffers.g_pins[i].u_address_gate``
+     - 24
+     - any hit on macro ``i`` (read, write or capture write)
+     - ``pin_address[i]``, 8 bits
+   * - ``u_buffers.g_pins[i].u_data_gate``
+     - 24
+     - a write or capture write hit on macro ``i``
+     - ``pin_data[i]``, 128 bits
+
+The macro samples ``pin_enable[i]`` as ``ce_in`` on the edge that its gate
+passes, so a macro sees an edge only in a cycle in which it reads or writes.
+A macro without an edge keeps ``rd_out`` from its last read, and the lane
+registers take ``rd_out`` only in the cycle after a read, so the gate changes
+no output. ``pin_enable`` is 0 under reset, which stops every macro clock.
+The address and data registers load on every edge that reaches them, with
+capture write taking priority over an engine write and an engine write over a
+read, so they have no hold-value mux. ``pin_enable`` and ``pin_write`` stay on
+the ungated core clock. None of the gated registers has a reset.
+
+Other register groups with a common load enable keep their hold-value muxes.
+The release 1.0 power report gives the largest ungated groups as the
+sequencer's 1,372 registers (2.4 mW with their muxes) and capture's 2,006
+(1.7 mW), each under 2% of that release's 167 mW. A gate on them would put a
+combinational enable ahead of a gate in mode A, where the 1.0 margin is
+30 ps, so they were not gated.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Each macro's clock pin is clocked ahead of its earliest pin-side register by
+an offset ``O``, so that its 50 ps hold is met without hold buffers. The SRAM
+gates are fed by a branch of their own that leaves the core tree at the root
+driver: a feeder buffer beside the root driver, and for each macro a tap
+buffer beside the feeder, a relay buffer halfway along when the gate lies more
+than 80 um away, and the gate itself at the macro's clock pin. ``O`` is
+measured between late arrivals at the register's and the macro's clock pins.
+The tree step sizes each tap for an offset of at least 35 ps at FF on its
+estimated wires, the smallest of the sizes that reach it, or else the largest
+offset that its sizes give.
+
+At a macro input, the hold slack is
+
+``0.95 (R + D) - 1.05 S - 50 - 8 + 0.10 C``
+
+with ``R`` and ``S`` the nominal clock arrivals at the register and at the
+macro, ``C`` their common part up to the root driver, ``D`` the data path
+from the register's clock pin to the macro pin (clock to QN, the inverter
+that every pin-side register drives, since SDFH has no Q, and the wire along
+the pin channel), 8 ps the hold uncertainty and 5% the derates. With
+``O = 1.05 (R - S)``, the offset that leaves a slack of ``M`` is
+
+``O_min = 58 + M + 0.10 (R - C) - 0.95 D``.
+
+The SRAM view is typical only, so its 50 ps hold stands at every corner,
+while ``O``, ``R``, ``C`` and ``D`` are built from cells and wires and shrink
+at FF. The minimum is therefore derived at FF and TT, for each macro from its
+own shortest data path, with ``M`` = 15 ps, which keeps the macro inputs above
+the block's release 1.0 hold figure of 14.6 ps. ``D`` is at least the SDFHx1
+RVT clock to QN (33 ps at FF, 47 at TT) and the inverter, and the wire along
+the pin channel adds to it, most at the macros whose registers lie far along
+the channel, so ``O_min`` differs from macro to macro. With the smallest ``D``
+that the cells allow and ``R - C`` of 120 ps, ``O_min`` would be 46 ps at FF.
+The clock report computes each macro's ``O_min`` as the offset at which the
+worst hold slack at its inputs would be ``M``, and judges ``O`` against it at
+FF and TT; at SS it reports them. The figures of release 1.1, macro by macro,
+are in its run record.
+
+The upper edge of 250 ps keeps every macro input's setup, one register to the
+pin, and each SRAM gate's enable, which has the period less the offset and
+the gate's lead, a few hundred picoseconds in hand at SS. The clock report
+lists the SRAM clock pins as a group of their own, with each macro's offset,
+at SS, TT and FF. The 60 ps skew budget applies to the registers alone. The
+read path from ``rd_out`` to the lane register gains the offset.
+
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
