@@ -22,6 +22,33 @@ that ``make handoff`` wrote there: it exited
 SS equals the table below in every row. The scripts are in
 ``integration/trial``.
 
+Release 1.1
+-----------
+
+``make trial TRIAL_CORNERS="SS TT FF"`` ran again on the views that
+``make handoff`` wrote from the release 1.1 layout (run R11, commit 87c86cd's
+flow) in ``build/handoff``: it exited 0 in 343 s. The views' comparison found
+273 pins with 321 shapes in both the LEF and the GDS and no difference, the
+block check reached 271 of 271 signal pins and found every M9 supply shape
+under a top strap, and the top routed with no overflow and no router
+violation. Every path to and from the block's pins meets setup and hold at
+the top in every group, mode and corner: the smallest top slacks are 153.0 ps
+of setup (east inputs, mode A, SS) and 11.7 ps of hold (scan outputs, shift,
+FF). The table below is release 1.0's; the release 1.1 run's rows at SS are
+these (ps):
+
+=========  =====  ============  ===============  ==============
+Group      Mode   Check         Top              Block
+=========  =====  ============  ===============  ==============
+east in    A      setup / hold  153.0 / 164.7    21.9 / 72.8
+east out   A      setup / hold  173.4 / 272.9    151.3 / 78.9
+north out  A      setup / hold  19600.9 / 103.0  9664.7 / 137.2
+east in    B      setup / hold  591.5 / 382.7    339.4 / 72.3
+east out   B      setup / hold  1049.5 / 53.3    539.3 / 78.9
+scan in    shift  setup / hold  9233.2 / 210.3   5452.3 / 50.5
+scan out   shift  setup / hold  9268.0 / 58.3    5262.5 / 130.3
+=========  =====  ============  ===============  ==============
+
 .. image:: images/placement_trial.png
    :width: 560
 

@@ -135,10 +135,47 @@ a core exists.
      - 0
      - 0 (router)
      - 46,114 placed (69%); skew 34.8 ps
+   * - R9, SRAM and pin-side gates, early SRAM branch, spares
+     - 04f2f42
+     - ECO, GDS
+     - ECO +29.0 / +144.5
+     - 0
+     - ECO +15.1
+     - 0
+     - 0 (router)
+     - 1,717 hold buffers; skew 24.2 ps
+   * - R10, pin-side registers as packed vectors
+     - d161098
+     - ECO, GDS
+     - ECO +12.8 / +133.2
+     - 0
+     - ECO +15.1
+     - 0
+     - 0 (router)
+     - worst path from ``timing_ready``
+   * - R11, output registers shared evenly (release 1.1)
+     - 87c86cd
+     - ECO, GDS
+     - ECO +17.0 / +137.5
+     - 0
+     - ECO +14.9
+     - 0
+     - 0 (router)
+     - 1,733 hold buffers; skew 30.3 ps
+   * - R12, output branch aimed later
+     - 87c86cd with changes, set aside
+     - ECO, GDS
+     - ECO +3.4 / +139.6
+     - 0
+     - ECO +15.1
+     - 0
+     - 0 (router)
+     - worst path into ``timing_valid``
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
 first-route, scan-port and first sign-off records in this folder, the power
 grid, score and fraction, closure and final sign-off records, the clock mux
-switching, Gray pointer, placement trial, CI time and release records, and the record
-of the project's checks on bad inputs.
+switching, Gray pointer, placement trial, CI time and release records, the record of
+release 1.1's power and area recovery, and the record of the project's checks on bad
+inputs.
