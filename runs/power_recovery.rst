@@ -167,6 +167,70 @@ Hold buffers
 
 The aim of no hold buffer on the SRAM inputs is not quite met: 52 inputs of
 the capture macros farthest from the root, whose offsets are the smallest
-(25 to 30 ps at FF), kept one buffer each from the hold repair, which works
+(18 to 30 ps at FF), kept one buffer each from the hold repair, which works
 with a 15 ps margin on estimated wires before routing. Cells that take back their own
 register's output number 6,122 (9,276 in release 1.0).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit d8063cd
+(build folder empty, HOME empty) rebuilt the layout, which reproduced R11 to
+the tenth of a picosecond, and ended::
+
+    SIGNOFF PASS astoria_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    figures: ... power_mw=70.132 period_ns=0.678 setup_slack_ns=0.027133 hold_slack_ns=0.011427 ...
+
+The project's checks after it passed: the routed timing check, the scan shift
+simulation on the routed netlist with the gates in (4,034 bits over 16
+chains), the clock reports at SS, TT and FF, the crossing reports, the SLVT
+share (14.6%), equivalence (exit 0) and the five own simulations, the SRAM
+clock monitor among them. Sign-off's faults group caught all seven planted
+faults, ``sram_gate_stuck_enable`` and ``lost_dfe_request`` among them.
+
+.. list-table:: Power of release 1.1, mode A, TT, workload
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+   * - SRAM dynamic (clock pins at the workload's duty, and other pins)
+     - 24
+     - 5.1
+   * - SRAM leakage
+     - 24
+     - 3.1
+   * - SRAM arrays
+     - 24
+     - 38.4
+   * - registers
+     - 14,234
+     - 10.2
+   * - combinational
+     - 65,242
+     - 7.7
+   * - clock tree
+     - 611
+     - 5.4
+   * - clock gates
+     - 77
+     - 0.1
+   * - hold buffers and spares
+     - 2,153
+     - 0.1
+   * - block
+     -
+     - 70.1
+
+The SRAM clock pins fall from 95.2 mW to about 4.8 mW (5.0% of the edges), the registers from
+15.2 to 10.2 mW (the address and data registers no longer clock every cycle)
+and the clock tree from 7.4 to 5.4 mW. The plan's estimate was about 77 mW.
+
+Setup in mode A at SS is +27.1 ps and hold at FF +11.4 ps, both below release
+1.0's +29.9 and +14.6; the README lists both with their causes. The worst
+hold path runs from ``u_buffers.pin_data`` to a scan input in the transform,
+in mode A at FF; the flow read +15.0 ps there after the ECO stage.
+
+Not run for release 1.1: the clock mux simulation on the routed cells (the
+mux's RTL and placement scripts are unchanged) and the mutant proofs, which
+ended with no answer in release 1.0.
