@@ -329,11 +329,27 @@ if {![file readable $chain_file]} {
       fail "chain $index is in the [dict get $chain domain] domain, the constraints expect $expected_domain"
     }
   }
+  # spare flops stay off the chains, with their clock pins tied low
+  set spare_flops 0
   foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-      fail "scan flop [$inst getName] is in no chain"
+      set clock_net [[$inst findITerm CLK] getNet]
+      set tied 0
+      if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {[string match spare_* [$inst getName]] && $tied} {
+        incr spare_flops
+      } else {
+        fail "scan flop [$inst getName] is in no chain"
+      }
     }
   }
+  puts "check_floorplan: $spare_flops spare flops with tied clocks left off the chains"
 }
 
 if {[llength $failures]} {

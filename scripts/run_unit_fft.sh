@@ -25,6 +25,8 @@ simulate_command() {
 
 sources=(
   "$root/tests/unit/fft_fakeram.v"
+  "$root/tests/unit/icg_model.v"
+  "$root/rtl/tae_clock_gate.sv"
   "$root/rtl/tae_sram.sv"
   "$root/rtl/tae_buffers.sv"
   "$root/rtl/tae_twiddle_rom.sv"

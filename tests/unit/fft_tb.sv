@@ -104,7 +104,8 @@ module fft_tb;
     .detector_write_data      (512'd0),
     .read_data                (read_data),
     .read_valid               (read_valid),
-    .fill_half                (capture_write_half)
+    .fill_half                (capture_write_half),
+    .scan_enable              (1'b0)
   );
 
   // vectors
