@@ -1,10 +1,59 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Version 1.1 of ``astoria_tae`` is commit a4d87fc. On a clean clone of that
+commit, with ``build/`` a fresh link to an empty folder and an empty HOME,
+``make gds`` built the layout from the sources in 834 s and reproduced run R11
+(+17.0 ps of setup in mode A at SS and +15.0 ps of hold at FF after the ECO
+stage), and then::
+
+    signoff run signoff/astoria_tae.toml --release -j 11
+
+ran every check under the release bars, with ``tb/pending`` empty, and ended
+at 19:23 UTC on 2026-12-22 with exit 0 and::
+
+    SIGNOFF PASS astoria_tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... power_mw=70.132 period_ns=0.678 setup_slack_ns=0.027133 hold_slack_ns=0.011427 ...
+
+Its record group passed 17 of 17 against ``runs/signoff.csv``, its faults
+group 7 of 7, and its mutants group by the bench alone (27 of 30 and 16 of
+20). The group lines, in the order they ended (seconds since the run began)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  bench        19 of 19 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  crossings    17 of 17 items passed, 234 s
+    PASS  lvs          7 of 7 items passed, 444 s
+    PASS  power        7 of 7 items passed, 1183 s
+    PASS  slack        63 of 63 items passed, 1326 s
+    PASS  clocks       27 of 27 items passed, 2098 s
+    PASS  ir           2 of 2 items passed, 2198 s
+    PASS  gatesim      24 of 24 items passed, 2212 s
+    PASS  drc          3 of 3 items passed, 2318 s
+    PASS  mutants      2 of 2 items passed, 2436 s
+    PASS  faults       7 of 7 items passed, 774 s
+    PASS  record       17 of 17 items passed, 0 s
+
+A CI run on a clean clone of the commit after it (baf5016, documents only)
+failed two of the project's own checks: the transform unit test, which did
+not compile the new clock gate, and the floorplan check, which called the 60
+spare flops unchained. Commit 4b47a1a mends both without touching the RTL,
+constraints or layout scripts, so the layout and sign-off of release 1.1 are
+unchanged. Release 1.0, commit 5265c9c, can still be built from its own
+commit.
+
 Release 1.0
-===========
+-----------
 
 Version 1.0 of ``astoria_tae`` is commit 5265c9c.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 On a clean clone of commit 5265c9c, with ``build/`` a fresh link to an empty
 folder and an empty HOME, the layout was built from the sources with
@@ -25,7 +74,7 @@ routing, +23.5 ps and +15.5 ps after the ECO stage, no global-route overflow and
 no router violation.
 
 Groups
-------
+~~~~~~
 
 Excerpt of the run's output (sign-off command 1.6d); each line gives the
 group's verdict, its items and the seconds since the run began when it
@@ -97,7 +146,7 @@ Notes the run printed, in short:
   arrival.
 
 What the release run did not run
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run is the sign-off command alone. The project's own checks
 after it in ``make signoff`` (the routed check, the scan shift simulation,
@@ -109,7 +158,7 @@ its views, and gave the recorded port slacks (``runs/placement_trial.rst``). The
 that ``make handoff`` wrote here equals the one in ``doc/integration.rst``.
 
 Earlier release runs
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Two earlier runs of ``signoff run signoff/astoria_tae.toml --release -j 11``,
 on clean clones of commits 56df207 and 5e5e119, each ended with the same
@@ -119,7 +168,7 @@ is no longer on the machine, so no excerpt of them is kept; the run above
 replaces them. The commits after 5e5e119 up to 5265c9c change documents only.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 Commits after version 1.0 add the Gray pointer monitor and a fifth sign-off
 fault, ``late_capture_hold`` (``runs/gray_pointers.rst``). The fault group run
