@@ -317,3 +317,16 @@ The CI of commit 3c458af, the first with the Gray pointer monitor in the unit
 part, passed in 988 s (16.5 minutes) on a clean clone with an empty HOME, with
 the placement trial running beside it for its last three minutes. The unit
 part ended at 82 s and the clock reports at 988 s, as above.
+
+Release 1.1
+-----------
+
+The CI of commit 4b47a1a, with release 1.1's layout, the SRAM clock monitor in
+the unit part and the mutants check proving its equivalent mutants, passed in
+974 s (16.2 minutes) on a clean clone with an empty HOME. The parts ended at
+(seconds from the start): unit 134 (the SRAM clock monitor's five runs among
+them), mutants 680, routing with the ECO stage about 683, equivalence 27 s
+after it, and the clock reports last, at 974. The first try, at commit baf5016,
+failed its unit part (the transform unit test did not compile the new clock
+gate) and its flow part (the floorplan check called the spare flops
+unchained); 4b47a1a mends both.
