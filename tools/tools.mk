@@ -37,6 +37,7 @@ EQUIV_PHYSICAL_CELLS ?= FILLER* DECAP* TAPCELL*
 
 # $(call equivalence,DESIGN,STAGES,FOLDER,SOURCES,INCLUDE_DIRS,PARAMETERS)
 # DESIGN is a netlist (.v) or a layout database (.odb), STAGES the stage folder of its synthesis.
+# EQUIV_RENAME may name a file of instances to rename in the netlist first (tools/remove_ports.py).
 equivalence = set -e; \
   test -f "$(1)" || { echo "equivalence: no design '$(1)'"; exit 1; }; \
   test -d "$(2)" || { echo "equivalence: no synthesis stages '$(2)'"; exit 1; }; \
@@ -55,7 +56,7 @@ equivalence = set -e; \
     *) echo "equivalence: $(1) is neither a netlist nor a database"; exit 1 ;; \
   esac; \
   $(PYTHON) tools/remove_ports.py $$run/prep/design.v $$run/in/netlist.v --top $(EQUIV_TOP) \
-    $(addprefix --port ,$(EQUIV_REMOVED_PORTS)); \
+    $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME)); \
   cp -r $(2) $$run/in/stages; \
   sed -e 's|@TOP@|$(EQUIV_TOP)|' -e "s|@LIBERTY@|$$(printf "'%s', " $$libs | sed 's/, $$//')|" \
     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
