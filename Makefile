@@ -5,11 +5,17 @@ ROOT := $(CURDIR)
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/astoria_tae.toml
+# Release 1.2 is release 1.1's layout with a functional ECO in metal only, whose patched sources
+# make eco-sources copies into build/eco/src. The sign-off groups run on the ECO's configuration,
+# and make them first unless ECO_SOURCES_READY is set, as CI does once for all its parts.
+CONFIG := signoff/astoria_tae_eco1.toml
+CONFIG_1_1 := signoff/astoria_tae.toml
+ECO := $(BUILD)/eco
 
 -include tools/tools.mk
+include eco/sources.mk
 
-.PHONY: all model-check cases unit bench coverage mutants mutant-proofs early signoff clean
+.PHONY: all model-check cases unit bench coverage mutants mutant-proofs early signoff signoff-1.1 clean
 
 all: gds handoff
 
@@ -21,10 +27,10 @@ cases:
 	$(PYTHON) -m model.make_cases
 
 # sign-off groups while working; each run gets its own folder
-bench:
+bench: $(if $(ECO_SOURCES_READY),,eco-sources)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: $(if $(ECO_SOURCES_READY),,eco-sources)
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 # proofs that the mutants which no test catches change no output (tests/mutants)
@@ -37,19 +43,29 @@ mutant-proofs:
 	done; exit $$status
 
 # line and branch coverage of the bench, checked in CI from the RTL freeze on
-coverage:
+coverage: $(if $(ECO_SOURCES_READY),,eco-sources)
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
-early:
+early: $(if $(ECO_SOURCES_READY),,eco-sources)
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off from sources: the flow to GDS, the command, then the project's own checks
+# the whole sign-off from sources: release 1.1's flow to GDS, the functional ECO of release 1.2 on
+# it, the command on the ECO's configuration, then the project's own checks on the ECO's layout
 # Every part runs even where an earlier one fails, and the target fails if any did. SIGNOFF_ARGS
 # passes options to the command, such as --record or --release.
 signoff:
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco eco-gds eco-synth
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# release 1.1's own sign-off, on its layout
+signoff-1.1:
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG_1_1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_1_1 || status=1; \
 	$(MAKE) --no-print-directory check-route scan-test clock-report-route || status=1; \
 	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) --no-print-directory -f tests/Makefile || status=1; \
@@ -173,11 +189,11 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES ?= mode_a mode_b
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route eco gds routed-image clock-report-cts clock-report-route scan-test
+.PHONY: cts route repair gds routed-image clock-report-cts clock-report-route scan-test
 
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
-eco: $(FLOW)/final.odb
+repair: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
 $(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
@@ -195,7 +211,7 @@ $(FLOW)/6_route.odb: $(FLOW)/stamps/route.sha
 	FLOW_SDC='$(POST_SDC)' $(call layout_step,flow/route.tcl,$(FLOW)/logs/6_route.log)
 	@cat $(FLOW)/reports/6_route_summary.txt $(FLOW)/reports/6_route_timing.txt
 
-# the ECO stage: repair of the routed database on extracted wires
+# the repair stage: timing repair of the routed database on extracted wires
 $(FLOW)/final.odb: $(FLOW)/stamps/eco.sha
 	rm -f $(FLOW)/reports/7_*
 	FLOW_SDC='$(POST_SDC)' $(call layout_step,flow/eco.tcl,$(FLOW)/logs/7_eco.log)
@@ -216,18 +232,20 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES = $(foreach entry,$(POST_SDC),$(firstword $(subst =, ,$(entry))))
 HANDOFF_THREADS ?= 4
+# release 1.2 hands off the ECO's layout
+HANDOFF_SOURCE = $(ECO)
 
 .PHONY: handoff
-handoff: $(FLOW)/final.gds
+handoff: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for corner in $(HANDOFF_CORNERS); do \
-	  FLOW_SDC='$(POST_SDC)' HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  FLOW_RESULTS=$(HANDOFF_SOURCE) FLOW_SDC='$(POST_SDC)' HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout_step,flow/handoff.tcl,$(HANDOFF_WORK)/handoff_$$corner.log); \
 	done
-	cp $(FLOW)/final.gds $(HANDOFF)/astoria_tae.gds
-	cp $(FLOW)/final.def $(HANDOFF)/astoria_tae.def
-	cp $(FLOW)/final.odb $(HANDOFF)/astoria_tae.odb
-	cp $(FLOW)/final.spef $(HANDOFF)/astoria_tae.spef
+	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF)/astoria_tae.gds
+	cp $(HANDOFF_SOURCE)/final.def $(HANDOFF)/astoria_tae.def
+	cp $(HANDOFF_SOURCE)/final.odb $(HANDOFF)/astoria_tae.odb
+	cp $(HANDOFF_SOURCE)/final.spef $(HANDOFF)/astoria_tae.spef
 	for mode in $(HANDOFF_MODES); do \
 	  $(PYTHON) scripts/flatten_sdc.py constraints/$$mode.sdc --written $(HANDOFF_WORK)/$${mode}_SS.sdc \
 	    -o $(HANDOFF)/astoria_tae_$$mode.sdc || exit 1; \
@@ -294,6 +312,113 @@ scan-test: $(FLOW)/final.v
 
 clean:
 	rm -rf $(BUILD)/*
+
+# functional ECO of release 1.2
+# A copy of release 1.1's routed database as make gds builds it is edited in metal only. The edit
+# script connects spare cells and ties the gates that lose their function, the nets that only lost
+# pins keep their wire less the branches to those pins, and the other touched nets are routed
+# alone, with every other wire held, and spliced in. No cell is added, moved or resized.
+ECO_SIGNAL_LAYERS := M2-M5
+ECO_HELD_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9
+ECO_THREADS := 8
+TECH_LEF = $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
+
+.PHONY: eco eco-synth eco-gds eco-checks equivalence-eco
+
+eco: $(ECO)/final.odb
+eco-synth: $(ECO)/1_synth.v
+eco-gds: $(ECO)/final.gds
+
+$(ECO)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo 'BUTTERFLY_UNITS=$(BUTTERFLY_UNITS) $(ECO_SIGNAL_LAYERS) $(ECO_THREADS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/stamps/synth.sha: $(ECO_SRC)/inputs.sha $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl
+$(ECO)/stamps/edit.sha: $(FLOW)/final.odb $(FLOW)/scan_chains.txt eco/functional_eco.tcl
+$(ECO)/stamps/route.sha: $(ECO)/edited.def eco/trim_def.py eco/route_touched.tcl eco/splice_def.py \
+  eco/compare_wiring.py flow/settings.tcl
+$(ECO)/stamps/report.sha: $(ECO)/final.odb eco/report.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
+$(ECO)/stamps/gds.sha: $(ECO)/final.def flow/merge_gds.py
+
+# the patched RTL, synthesized as release 1.1's was, for the equivalence check
+$(ECO)/1_synth.v: $(ECO)/stamps/synth.sha
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	printf '%s\n' $(addprefix $(ECO_SRC)/,$(FLOW_RTL)) > $(ECO)/rtl.f
+	$(call synthesize,$(ECO)/rtl.f,$(firstword $(FLOW_SDC_FILES)),$@,$(ECO)/reports,BUTTERFLY_UNITS $(BUTTERFLY_UNITS),$(ECO)/logs/1_synth.log)
+
+# the netlist edit
+$(ECO)/edited.def: $(ECO)/stamps/edit.sha
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	ECO_START_DB=$(FLOW)/final.odb ECO_START_CHAINS=$(FLOW)/scan_chains.txt ECO_OUT=$(ECO) \
+	  $(call layout_step,eco/functional_eco.tcl,$(ECO)/logs/1_edit.log)
+	@grep '^functional_eco' $(ECO)/logs/1_edit.log
+
+# trim, route and splice, then the database read back from the spliced DEF
+$(ECO)/final.def: $(ECO)/stamps/route.sha
+	@mkdir -p $(ECO)/reports $(ECO)/route
+	$(PYTHON) eco/trim_def.py $(ECO)/edited.def $(ECO)/trimmed_nets.txt $(ECO)/pins_lost.txt \
+	  $(ECO)/pins_kept.txt $(TECH_LEF) $(ECO)/trimmed.def --report $(ECO)/reports/2_trim.txt > /dev/null
+	ECO_DEF=$(ECO)/trimmed.def ECO_NETS=$(ECO)/routed_nets.txt ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) \
+	  ECO_OUT=$(ECO)/route ECO_THREADS=$(ECO_THREADS) $(call layout_step,eco/route_touched.tcl,$(ECO)/logs/2_route.log)
+	@tail -n 1 $(ECO)/logs/2_route.log
+	$(PYTHON) eco/splice_def.py --edited $(ECO)/trimmed.def --routing $(ECO)/route/touched_routing.def \
+	  --nets $(ECO)/routed_nets.txt --output $(ECO)/spliced.def
+	cat $(ECO)/routed_nets.txt $(ECO)/trimmed_nets.txt > $(ECO)/changed_nets.txt
+	$(PYTHON) eco/compare_wiring.py --before $(FLOW)/final.def --after $(ECO)/spliced.def \
+	  --nets $(ECO)/changed_nets.txt --lef $(TECH_LEF) --held $(ECO_HELD_LAYERS) --report $(ECO)/reports/2_masks.txt
+	mv $(ECO)/spliced.def $@
+
+$(ECO)/final.odb: $(ECO)/final.def
+	ECO_READ_BACK=$(ECO)/final.def ECO_OUT=$(ECO) $(call layout_step,eco/route_touched.tcl,$(ECO)/logs/3_read_back.log)
+
+# timing on extracted wires, the netlist and the SPEF
+$(ECO)/final.v $(ECO)/final.spef: $(ECO)/stamps/report.sha
+	FLOW_RESULTS=$(ECO) FLOW_SDC='$(POST_SDC)' \
+	  ECO_ROUTER_VIOLATIONS=$$(sed -n 's/^router violations //p' $(ECO)/route/route_summary.txt) \
+	  $(call layout_step,eco/report.tcl,$(ECO)/logs/4_report.log)
+	@cat $(ECO)/reports/8_eco_summary.txt $(ECO)/reports/8_eco_timing.txt
+
+$(ECO)/final.gds: $(ECO)/stamps/gds.sha
+	$(KLAYOUT_PYTHON) flow/merge_gds.py $(ECO)/final.def $@ > $(ECO)/logs/5_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO)/logs/5_gds.log; exit 1; }
+	@tail -n 1 $(ECO)/logs/5_gds.log
+
+# equivalence of the ECO's layout with the patched RTL
+equivalence-eco: EQUIV_RENAME = $(ECO)/register_names.txt
+equivalence-eco:
+	@$(call equivalence,$(ECO)/final.odb,$(ECO)/1_synth_stages,$(BUILD)/equivalence/eco,$(addprefix $(ECO_SRC)/,$(filter %.sv,$(FLOW_RTL))),$(ECO_SRC)/rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
+
+# the project's checks on the ECO's layout and sources
+# Like the checks of the flow's layout, each reads what make eco has written and builds nothing.
+.PHONY: eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-tests
+
+eco-check-route:
+	$(PYTHON) scripts/check_route.py --summary $(ECO)/reports/8_eco_summary.txt \
+	  --timing $(ECO)/reports/8_eco_timing.txt --pending tb/pending
+
+eco-scan-test:
+	$(MAKE) --no-print-directory -f tests/scan/Makefile FLOW=$(abspath $(ECO)) BUILD=$(abspath $(BUILD))/tests/eco_scan
+
+eco-floorplan:
+	FLOORPLAN_DEF=$(ECO)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(ECO)/logs/check_floorplan.log || tail -n 20 $(ECO)/logs/check_floorplan.log; exit $$status
+
+eco-clock-report:
+	$(MAKE) --no-print-directory FLOW=$(ECO) -o $(ECO)/final.odb clock-report-route
+
+eco-crossings:
+	$(MAKE) --no-print-directory LAYOUT_DB=$(ECO)/final.odb REPORTS=$(ECO)/reports gray-report vt-share
+
+eco-tests:
+	$(MAKE) --no-print-directory -f tests/Makefile DESIGN_JSON=$(ROOT)/eco/design.json TESTS_BUILD=$(abspath $(BUILD))/tests/eco
+
+eco-checks: $(ECO)/final.gds $(ECO)/final.v $(ECO)/1_synth.v
+	@status=0; \
+	for part in eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings equivalence-eco eco-tests; do \
+	  $(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	exit $$status
 
 # continuous integration, the README's test command
 # make ci runs the parts listed in ci.mk side by side. The flow runs through routing and the GDS,

@@ -34,6 +34,10 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # filler, which a routed layout holds, is no utilization
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getName] eq $macro_master} {
     lappend macros $inst
@@ -350,6 +354,11 @@ if {![file readable $chain_file]} {
     }
   }
   puts "check_floorplan: $spare_flops spare flops with tied clocks left off the chains"
+  # spare flops that an ECO took as registers are chained like any other
+  set joined [lsort [lsearch -all -inline [dict keys $chained] spare_*]]
+  if {[llength $joined]} {
+    puts "check_floorplan: [llength $joined] spare flops joined to the chains: [join $joined { }]"
+  }
 }
 
 if {[llength $failures]} {

@@ -180,7 +180,7 @@ says = "without a crossing bound"
 [[fault]]
 name = "late_timing_word"
 patch = "tests/faults/late_timing_word.patch"
-build = "make -o build/flow/4_place.odb cts eco"
+build = "make -o build/flow/4_place.odb cts repair"
 needs = ["build/flow/4_place.odb", "build/flow/final.odb"]
 command = "make -o build/flow/final.odb -W scripts/clock_report.tcl clock-report-route CLOCK_CORNERS=SS"
 says = "clk_hi output registers, latest"

@@ -7,9 +7,12 @@ SEED ?= 1
 
 -include $(ROOT)/tools/tools.mk
 
-BUILD := $(realpath $(ROOT)/build)/tests
+BUILD := $(or $(TESTS_BUILD),$(realpath $(ROOT)/build)/tests)
 CELLS := $(BUILD)/kit_cells.v
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json)
+# DESIGN_JSON names another copy of the design, such as the ECO's patched sources
+DESIGN_JSON ?= $(ROOT)/design.json
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDE := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN_JSON)))
 
 CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_test_clock_mux.sv tae_clock_mux.sv)
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
@@ -39,7 +42,7 @@ $(CELLS): $(ROOT)/tests/kit_cells.py | check-tools
 # $(call run_test,NAME,TOP,SOURCES,PASS_LINE)
 define run_test
 	mkdir -p $(BUILD)/$(1)
-	printf '%s\n' +incdir+$(ROOT)/rtl $(3) $(CELLS) $(ROOT)/tests/$(1)/$(2).sv > $(BUILD)/$(1)/sources.f
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(3) $(CELLS) $(ROOT)/tests/$(1)/$(2).sv > $(BUILD)/$(1)/sources.f
 	cd $(BUILD)/$(1) && $(call simulate,$(BUILD)/$(1)/sources.f,$(2),$(SEED)) > $(BUILD)/$(1)/run.log 2>&1; \
 	  status=$$?; \
 	  grep -v -i 'warning' $(BUILD)/$(1)/run.log | tail -n 12; \
@@ -81,11 +84,11 @@ reset: check-tools $(CELLS)
 
 # The top-level testbench on the four-symbol burst at one butterfly unit, where capture must skip
 # and count the symbols that find no free half. The SRAM model writes whole words, as the macro does.
-BENCH_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ROOT)/design.json)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
 burst: check-tools $(CELLS)
 	mkdir -p $(BUILD)/burst
-	printf '%s\n' +incdir+$(ROOT)/rtl +test=burst $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) \
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=burst $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) \
 	  $(addprefix $(ROOT)/,$(DESIGN_FILES) $(BENCH_FILES)) > $(BUILD)/burst/sources.f
 	cd $(ROOT) && $(call simulate,$(BUILD)/burst/sources.f,tb_astoria_tae,$(SEED)) > $(BUILD)/burst/run.log 2>&1; \
 	  status=$$?; tail -n 4 $(BUILD)/burst/run.log; \
@@ -105,7 +108,7 @@ gray: check-tools $(CELLS)
 	@failed=0; \
 	for run in $(GRAY_RUNS); do \
 	  test_name=$${run%%:*}; restarts=$${run##*:}; \
-	  printf '%s\n' +incdir+$(ROOT)/rtl +test=$$test_name +gray_restarts=$$restarts $(ROOT)/tests/unit/fft_fakeram.v \
+	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=$$test_name +gray_restarts=$$restarts $(ROOT)/tests/unit/fft_fakeram.v \
 	    $(CELLS) $(GRAY_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/gray/tb_gray.sv \
 	    > $(BUILD)/gray/$$test_name.f; \
 	  log=$(BUILD)/gray/$$test_name.log; \
@@ -136,7 +139,7 @@ sram_clock: check-tools $(CELLS)
 	for run in $(SRAM_CLOCK_RUNS); do \
 	  test_name=$${run%%:*}; expect=; \
 	  case $$run in *:*) expect=+sram_clock_expect=$${run#*:} ;; esac; \
-	  printf '%s\n' +incdir+$(ROOT)/rtl +test=$$test_name $$expect $(ROOT)/tests/unit/fft_fakeram.v \
+	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=$$test_name $$expect $(ROOT)/tests/unit/fft_fakeram.v \
 	    $(CELLS) $(SRAM_CLOCK_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/sram_clock/tb_sram_clock.sv \
 	    > $(BUILD)/sram_clock/$$test_name.f; \
 	  log=$(BUILD)/sram_clock/$$test_name.log; \

@@ -9,11 +9,12 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 flow=${FLOW:-build/flow}
+eco=${ECO:-build/eco}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request pin_marks)
+  dfe_request pin_marks eco_trim eco_masks)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -241,6 +242,25 @@ EOF
       expect_fail sram_gate 'u_capture_p0_a0_b0 clock edge with ce_in 0' \
         make --no-print-directory -f tests/Makefile sram_clock BUILD="$work/tests" SRAM_CLOCK_RUNS=workload \
         SRAM_CLOCK_SOURCES="$(design_sources "$work/sram_gate_rtl/tae_buffers.sv")"
+      ;;
+    eco_trim)
+      # the ECO's trim of the nets that lost pins, told that a kept pin of the capture hold lies
+      # 20 um away from where the wire reaches it
+      need "$eco/edited.def" "$eco/trimmed_nets.txt" "$eco/pins_lost.txt" "$eco/pins_kept.txt"
+      awk '$1 == "net6096" && owner == "" { owner = $2 " " $3 }
+        $1 == "net6096" && $2 " " $3 == owner { $5 += 20000; $7 += 20000 } { print }' "$eco/pins_kept.txt" \
+        > "$work/pins_kept.txt"
+      expect_fail eco_trim 'trimmed wire of net6096 no longer joins its pins' \
+        "$python" eco/trim_def.py "$eco/edited.def" "$eco/trimmed_nets.txt" "$eco/pins_lost.txt" \
+        "$work/pins_kept.txt" "$(echo 'source flow/settings.tcl; puts $tech_lef' | tclsh)" "$work/trimmed.def"
+      ;;
+    eco_masks)
+      # the ECO's layout held to release 1.1's M5 and V4, which its new wiring uses
+      need "$eco/final.def" "$eco/changed_nets.txt" "$flow/final.def"
+      expect_fail eco_masks 'compare_wiring: FAIL' \
+        "$python" eco/compare_wiring.py --before "$flow/final.def" --after "$eco/final.def" \
+        --nets "$eco/changed_nets.txt" --lef "$(echo 'source flow/settings.tcl; puts $tech_lef' | tclsh)" \
+        --held V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 --report "$work/masks.txt"
       ;;
     *)
       echo "bad_inputs: no case $case"
