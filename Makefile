@@ -325,7 +325,7 @@ TECH_LEF = $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
 .PHONY: eco eco-synth eco-gds eco-checks equivalence-eco
 
-eco: $(ECO)/final.odb
+eco: $(ECO)/final.odb $(ECO)/final.v
 eco-synth: $(ECO)/1_synth.v
 eco-gds: $(ECO)/final.gds
 

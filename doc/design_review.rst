@@ -9,7 +9,9 @@ review. Rows 18 and later come from reading the finished design, and each
 failing case was run on the design as it stood before the fix. The last two columns name the test or run that covers each fix and
 say whether it is in the repository at this revision and passes. A later change to the
 architecture is reviewed in the same way and adds its rows here. Rows 21 to 24 come from
-reading the plan of release 1.1 against the requirements, by reading only.
+reading the plan of release 1.1 against the requirements, by reading only. Rows 25 to 29 come
+from reading the plan of release 1.2 (the functional ECO of faults E1 to E4, listed in the
+specification, section Release 1.2) against the requirements, by reading only.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +294,79 @@ reading the plan of release 1.1 against the requirements, by reading only.
      - ``tests/sram_clock`` (``make -f tests/Makefile sram_clock``), seen to
        fail on the sign-off fault ``sram_gate_stuck_enable`` and the
        bad-input case ``sram_gate``; sign-off power
+     - yes
+   * - 25
+     - E1 fixed in the window alone. Symbol 0 starts at sample 0, a minimum
+       ``dfe`` reset falls at sample 20 and the strobe comes at sample 100.
+       The hold also clears the symbol's start and sample count, so no early
+       symbol is seen at the strobe and symbol 0 keeps index 13. With 11
+       samples dropped, a start 150 port samples after the strobe counts as
+       139 and becomes symbol 0, against the interface's 146.
+     - serious
+     - The window and the symbol's start and count survive a ``dfe`` hold,
+       only the core reset clears them, a symbol cut by a hold is never
+       decided (``prefix_armed``), and the interface document states that
+       dropped samples do not count toward the window.
+     - the ``dfe_reset`` run of the patched testbench: a reset between the
+       strobe and symbol 0, one between symbol 0's start and the strobe, and
+       a start 150 port samples after the strobe with 11 samples dropped
+     - yes
+   * - 26
+     - E2's "captured after the switch" is a race. Symbol 13 of slot n is
+       decided about 4,100 samples before the switch, but its last sample
+       reaches the core about 1,200 cycles after it, so a tag set when it
+       enters the sequencer's queue marks it new and the ``FO`` step returns.
+     - serious
+     - Judged at the decision: each capture half has a stale flag
+       (``half_stale``), set for both halves when capture sees the clock
+       select change and cleared when a symbol is kept into the half, and
+       the sequencer sets a channel estimate only from a half whose flag is
+       clear.
+     - the ``clock_switch`` run of the patched testbench, with 14-symbol
+       slots and the switching strobe at -143, 0 and +143 samples from
+       symbol 0
+     - yes
+   * - 27
+     - E4's greater-or-equal compare with a decide-once flag set only by a
+       decision decides late. ``enable`` set while the last reference symbol
+       is at sample 1,000 gives a decision at sample 1,001, a skip count and
+       a word that must not exist, where release 1.1 and the interface give
+       none. A late ``REFERENCE`` bit does the same.
+     - serious
+     - The flag (``prefix_armed``) is cleared as the prefix end passes, for
+       every symbol, decided or not, and a decision needs it. The prefix end
+       stays the sample whose count equals ``PREFIX``: a greater-or-equal
+       compare on spare gates missed setup by 465 ps, so a write that
+       shortens a prefix in progress is ruled out by the write window.
+     - the ``ring_collision`` run of the patched testbench: late ``enable``
+       and ``REFERENCE`` writes give no decision, no skip count and no word
+     - yes
+   * - 28
+     - The testbench has no room. It holds the twelve runs that sign-off
+       takes, and an extra testbench is neither simulated on the netlist nor
+       run at a release, so four new runs would leave the ECO's routed
+       netlist untested on them.
+     - serious
+     - The new checks go into existing runs of the patched testbench (E1
+       into ``dfe_reset``, E2 into ``clock_switch``, E3 and E4 into one run
+       of writes while symbols are in work), each changed expected output
+       listed with its reason.
+     - sign-off's testbench and gate simulation on the ECO's configuration,
+       and its fault ``release_1_1_rtl``, which runs the patched testbench
+       on release 1.1's RTL
+     - yes
+   * - 29
+     - An E3 interlock answering error loses the write. The ring master
+       resends only a retry, and no register shows a symbol in work, so a
+       mode switch's ``PREFIX_0`` write refused during slot n leaves symbol 0
+       of slot n+1 decided at 352 instead of 320, and a 2,048-unit timing
+       error in the loop.
+     - serious
+     - No interlock: E3 gets a programming rule in the interface document
+       (section Conflicts), a ``PREFIX`` write window that software times
+       from the strobe, 48,000 to 61,000 samples for a mode switch.
+     - a run of the patched testbench that switches mode with both prefix
+       writes inside the window
      - yes
 
 The reviews found no fault in the bank map (every radix-4 block of every pass

@@ -224,6 +224,26 @@ After a core reset the index is 13 until the first accepted strobe. A
 in that reset does not advance the index, so the later symbols of the slot
 are numbered one lower until the next strobe.
 
+From release 1.2, the strobe window and the sample count of the symbol in
+progress are kept through a ``dfe`` reset, and both count only the samples
+that the core side reads. Samples dropped in the reset do not count. A
+strobe accepted before the reset still makes the next symbol that starts
+within 144 counted samples symbol 0, and a symbol that started before the
+reset is still renumbered by a strobe that comes within 144 counted samples
+of its start. For example, a start 150 samples after the strobe at the ports,
+with 11 samples dropped between them, lies 139 counted samples after it and
+is symbol 0. In release 1.1 the reset cleared the window and the count, so
+such a symbol kept the next index, or 13.
+
+A symbol's prefix ends at the sample whose count from the symbol's start (0
+for the start sample) equals the ``PREFIX`` value of its index held at that
+sample. From release 1.2 each symbol has at most one prefix end, which is its
+decision if it is a reference symbol, and no later sample decides it. A
+symbol that loses samples in a ``dfe`` reset before its prefix ends is
+numbered as usual but never decided, captured or counted as skipped. In
+release 1.1 a ``PREFIX`` write that lengthened the prefix past the count gave
+a second prefix end and decision.
+
 Timing word
 -----------
 
@@ -439,8 +459,11 @@ the next value would reach the slots per frame. Symbols that are already
 numbered keep their slot number.
 
 ``enable``, ``REFERENCE`` and the ``PREFIX`` registers are read at each
-symbol's decision, the first sample after its prefix. With ``enable`` clear
-no symbol is captured or skipped. ``clock_select`` takes effect at the next
+symbol's prefix end (see Slot strobe), where a reference symbol is decided.
+With ``enable`` clear no symbol is captured or skipped. The sequencer reads
+the ``PREFIX`` value of a symbol's index again for its frequency error, when
+the symbol's phase passes run, so software must keep that register unchanged
+while the symbol is in process (see Conflicts). ``clock_select`` takes effect at the next
 accepted strobe (see Clock switch). The prefix registers reset to the mode A
 lengths, and software writes 320 to ``PREFIX_0`` and ``PREFIX_7`` for mode B.
 Prefixes shorter than 288 samples are not supported.
@@ -462,8 +485,14 @@ the gap wait as usual. The east ports are timed on the old clock up to edge
 ``S+1`` and on the new clock after the gap.
 
 The switch clears the valid bits of both stored channel estimates, so the
-first reference symbol after it gives no phase pair. Capture loses no sample
-in the gap, because the FIFO holds 16.
+first reference symbol after it gives no phase pair. From release 1.2, a
+symbol that capture kept before the switch, up to edge ``S+1``, is processed
+as usual but sets no channel estimate, even where its phase passes run after
+the switch. The first symbol kept after the switch therefore pairs with
+nothing, and sets the estimates for the next. In release 1.1 a symbol kept
+before the switch and processed after it set the estimate again, and the next
+symbol formed a phase pair across the two clocks. Capture loses no sample in
+the gap, because the FIFO holds 16.
 
 Resets
 ------
@@ -511,7 +540,10 @@ reset port falls or rises, on the clock named.
        next accepted strobe.
    * - ``dfe``
      - Samples are dropped from the fall to the eighth ``dfe_clk`` edge after
-       the rise.
+       the rise. The block drops those taken at the second ``dfe_clk`` edge
+       after the fall up to the fourth after the rise, which matters from
+       release 1.2, where the strobe window counts only the samples read
+       (see Slot strobe).
      - A reference symbol in capture is abandoned, counted as skipped, and
        its half is freed. If it was the slot's last reference symbol, the
        slot's word is formed as for a skipped one. Symbol numbering goes on
@@ -550,6 +582,31 @@ dropped, the strobe and ``timing_ready`` are ignored, ring requests are
 answered with error, and flits through a node in reset are lost. Every
 functional output is known from the second edge of its domain's clock after
 the reset is asserted.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes four promises of release 1.1, each given in full above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Promise
+     - Release 1.1
+     - Release 1.2
+   * - Strobe window and symbol count over a ``dfe`` reset (Slot strobe)
+     - Cleared by the reset
+     - Kept, counting only the samples read
+   * - Prefix end (Slot strobe, Conflicts)
+     - Where the count equals ``PREFIX``, again after a lengthening write
+     - At most once a symbol
+   * - Channel estimate of a symbol kept before a clock switch (Clock switch)
+     - Set after the switch
+     - Not set
+   * - ``PREFIX`` writes while a symbol is in its prefix or in process
+       (Conflicts)
+     - No rule stated
+     - A write window that software times from the strobe
 
 Test
 ----
@@ -593,8 +650,16 @@ Conflicts
        that edge. A write performed at ``S+1`` or later waits for the next
        strobe.
    * - Writes to ``enable``, ``REFERENCE`` or ``PREFIX`` and a symbol
-     - The value at the symbol's decision applies. A later write applies
-       from the next symbol.
+     - The value held at the symbol's prefix end applies. A later write never
+       decides the symbol and applies from the next symbol. ``PREFIX`` writes
+       follow the write window below.
+   * - A write to ``PREFIX_l`` while a symbol of index ``l`` is in its
+       prefix or a kept one is in process
+     - Software must not make it (see the write window below). If made, a
+       write that shortens the prefix below the count already reached leaves
+       that symbol without a prefix end, so it is not decided. For a kept
+       symbol, the decision has used the value held at the prefix end, and
+       the frequency error uses the value held when the phase passes run.
    * - Writes to ``SEQUENCE``, ``DETECT`` or ``LOOP`` during processing
      - The order is free. Each step of the engine uses the value held when
        it runs, so a symbol in process may see the old value in some steps
@@ -618,6 +683,15 @@ Conflicts
        presented word stays and is presented again after the gap.
    * - A strobe during a core reset or a gap
      - Ignored. The slot number does not advance.
+
+A kept symbol is in process from its decision until at most 16,384 samples
+later: its fill of 4,096 samples, a wait behind the symbol before it, and its
+own processing, each about 4,900 samples at one butterfly unit. ``PREFIX_l``
+is written only while no symbol of index ``l`` is in its prefix and no kept
+one is in process. For a mode switch, software writes ``PREFIX_0`` and ``PREFIX_7`` together with
+``clock_select`` between 48,000 and 61,000 samples after the strobe that
+starts the last slot in the old mode. Symbol 7 of that slot is then done in
+either mode, and symbol 0 of the next slot is not yet decided.
    * - A slot strobe against a symbol start
      - The symbol that starts within 144 samples of the strobe is symbol 0,
        as given under Slot strobe.

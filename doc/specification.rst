@@ -824,7 +824,20 @@ before or after a slot strobe is symbol 0 of the new slot. The strobe is
 remembered for 144 samples, and a symbol that started up to 144 samples
 before it is renumbered. Every other symbol takes the next index, which
 stays at 13 after 13. The index is settled before the prefix ends, because
-no prefix is shorter than 288 samples.
+no prefix is shorter than 288 samples. The window and the symbol's sample
+count count the samples read, and a ``dfe`` hold leaves both as they are, so
+dropped samples do not count (release 1.2; release 1.1 cleared both). Only
+the core reset clears them.
+
+A flag (``prefix_armed``) is set by each symbol start that no hold drops and
+cleared by a hold or as the symbol's prefix end passes, decided or not, and a
+decision needs it. A symbol therefore has at most one decision, a ``PREFIX``,
+``enable`` or ``REFERENCE`` write after its prefix end decides nothing, and a
+symbol cut by a ``dfe`` hold is never decided (release 1.2). The prefix end
+is still the sample whose count equals ``PREFIX``, because a greater-or-equal
+compare built from spare gates 40 to 70 um from the count registers missed
+setup in mode A by 465 ps. A write that shortens the prefix below the count is
+ruled out by the write window of the interface document.
 
 The prefix length of each symbol index comes from the ``PREFIX`` registers
 (symbol 0 of each slot in mode A has 352 samples, symbols 0 and 7 in mode B
@@ -837,6 +850,13 @@ four to a word and written to both antennas' macros of the half, and the
 magnitude OR of each antenna is kept for the first FFT pass. When the last
 word is written, the half passes to the sequencer with its slot number, symbol
 index and ORs. The sequencer hands it back when the symbol is done.
+
+Each half carries a stale flag (``half_stale``), set for both halves when
+capture sees the clock mux select change and cleared when a symbol is kept
+into the half. The sequencer sets a channel estimate only from a half whose
+flag is clear, so a symbol kept before a clock switch and processed after it
+forms no estimate (release 1.2). The flags and the register that follows the
+select (``select_seen``) are the three flops of that change.
 
 Resets
 ------
@@ -1066,3 +1086,60 @@ after global placement. Core chains start and end near the south pins, and
 the ring and dfe chains at their own units. No chain ends on a
 synchronizer's first stage. In the RTL the scan ports are present,
 ``scan_in`` is unused and ``scan_out`` is tied low.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 fixes four functional faults of release 1.1 (E1 to E4) by a
+change in metal only, on release 1.1's base layers. Release 1.1's RTL, the
+testbench, the cases, the constraints and the flow scripts stay as released,
+so ``make gds`` still builds release 1.1's layout. The RTL, model, testbench
+and case patches are kept in ``eco/`` and applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Release 1.1
+     - Release 1.2
+   * - E1
+     - A ``dfe`` hold cleared the strobe window and the symbol's start and
+       count, so a reset near a slot boundary left symbol 0 at index 13 and
+       lost the slot's word.
+     - Fixed. Both survive the hold and count only the samples read, and a
+       symbol cut by the hold is not decided (``prefix_armed``).
+   * - E2
+     - A symbol kept before a clock switch and processed after it set the
+       channel estimate, and the next symbol paired across the two clocks.
+     - Fixed. Such a symbol's half is stale (``half_stale``) and sets no
+       estimate.
+   * - E3
+     - The frequency error takes ``PREFIX`` at the phase pass, so a write
+       after a symbol's decision changed its error.
+     - Ruled. The interface document gives a ``PREFIX`` write window that
+       software times from the strobe. Carrying the prefix length with the
+       symbol needs about 36 flops, more than the spares of one place, and
+       is left open for a release that lays the base layers anew.
+   * - E4
+     - The prefix end compared the count with ``PREFIX`` for equality, so a
+       lengthening write decided a symbol twice, and a late ``enable``
+       decided one late.
+     - Fixed for both. A shortening write in a prefix is ruled by the same
+       write window, because a greater-or-equal compare on spare gates
+       missed setup.
+
+The change uses 19 of the 480 spare cells, four of them flops taken as
+registers (``prefix_armed``, ``half_stale[0]``, ``half_stale[1]`` and
+``select_seen``), and moves or adds no cell. Each spare flop takes its clock
+from the core tree's leaf net beside it and joins the scan chain of a flop on
+that leaf, just ahead of it. Its reset value comes from the capture unit's
+pipelined reset or hold. Of the nets that the change touches, those that only
+lost pins keep their wire less the branches to those pins, and the rest are
+routed alone on M2 to M5, with every other wire held, and spliced in. So the
+masks M1 to M5 and V1 to V4 change, and V5 to V8 and M6 to M9 are release
+1.1's.
+
+Targets of release 1.2: every locked limit and goal in every mode and corner,
+no cell added, moved or resized, the masks above, and release 1.1's margins
+(setup +27.1 ps in mode A at SS and hold +11.4 ps at FF), or a lower figure
+with its cause.

@@ -28,11 +28,11 @@
         ``LAST_DELAY``, ``LAST_ERROR`` and ``SLOT`` after the run, ended by
         ``FFFFFFFF``
 +   * - ``events.hex``
-+     - only where ``config.hex`` line 5 is not 0: one event a line, 20
-+       digits, with bits 79:48 the line, 47:40 the kind, 39:32 the register
-+       address and 31:0 the data; kind 1 is a register write, and kind 2 a
-+       ``dfe`` reset that falls 1 ns after the edge and lasts data
-+       ``dfe_clk`` cycles
++     - one event a line (20 digits), where ``config.hex`` line 5 is not 0,
++       with bits 79:48 the line, 47:40 the kind, 39:32 the register address
++       and 31:0 the data. Kind 1 is a register write, and kind 2 a ``dfe``
++       reset that falls 1 ns after the edge and lasts data ``dfe_clk``
++       cycles.
     * - ``parameters.txt``
       - the channel and stream parameters, and the model's record of each
         reference symbol (slot, index, kept, half, hypothesis, delay, error,
@@ -99,25 +99,27 @@
  
  ``mode_a`` is the basic case: the second reference symbol of each slot
  pairs with the first, so each word carries a fine frequency error. ``mode_b``
-@@ -262,3 +307,47 @@
+@@ -262,3 +307,49 @@
  for any symbol time between about 56,850 and 79,950 core cycles. The pass
  schedule alone takes 57,344 cycles at 1 unit, and the model's estimate is
  58,908.
 +
-+``dfe_reset`` holds four ``dfe`` resets against the strobe window, with
-+reference symbols 2 and 3. A minimum reset of 3 ``dfe_clk`` cycles comes 10
-+samples after strobe 0, which is 40 samples ahead of symbol 0. In slot 1 a
-+minimum reset falls at sample 20 of symbol 0, and strobe 1 follows 100
-+samples after that symbol's start, and a second one 2,000 samples after the
-+strobe lies in a symbol that is no reference. Strobe 2 comes 150 samples
-+ahead of symbol 0 with a reset of 8 cycles between them, which drops 11
-+samples and leaves the start 139 counted samples after the strobe. That reset
-+also cuts the fill of slot 1's symbol 3, which is abandoned and counted as
-+skipped, so the word for slot 2 carries symbol 2 alone (``STATUS``
-+0x0005_0001). Each reset drops the lines from the second ``dfe_clk`` edge
-+after its fall to the fourth after its rise, as the RTL does; the interface
-+allows up to the eighth edge after the rise, and every symbol start lies at
-+least four counted samples from a window's edge with either count.
++``dfe_reset`` holds five ``dfe`` resets, with reference symbols 2 and 3. A
++minimum reset of 3 ``dfe_clk`` cycles comes 10 samples after strobe 0, which
++is 40 samples ahead of symbol 0. In slot 1 a minimum reset falls at sample 20
++of symbol 0, and strobe 1 follows 100 samples after that symbol's start, and
++a second one 2,000 samples after the strobe lies in a symbol that is no
++reference. Strobe 2 comes 150 samples ahead of symbol 0 with a reset of 8
++cycles between them, which drops 11 samples and leaves the start 139 counted
++samples after the strobe. That reset also cuts the fill of slot 1's symbol 3,
++which is abandoned and counted as skipped, so the word for slot 2 carries
++symbol 2 alone. The last reset falls in the prefix of slot 2's symbol 2, which
++is therefore never decided, and the word for slot 3 carries symbol 3 alone
++(``STATUS`` 0x0004_0001). Each reset drops the lines from the second
++``dfe_clk`` edge after its fall to the fourth after its rise, as the RTL does.
++The interface allows up to the eighth edge after the rise, and every symbol
++start lies at least four counted samples from a window's edge with either
++count.
 +
 +``clock_switch`` switches the core clock at three strobes, 143 samples ahead
 +of symbol 0's start, on it and 143 samples after it, with reference symbols 0
@@ -127,11 +129,11 @@
 +channel estimate, so symbol 0 after a switch forms no phase pair and no word
 +carries one. The writes of ``clock_select`` are events, and the last slot
 +has ``REFERENCE`` 0x0001 so that its symbol 0 ends it. The samples stay at
-+the mode A rate on both clocks. The interface takes any pattern of at most
-+one sample a ``dfe_clk`` cycle, the core side of the FIFO reads a word a core
-+cycle, which on ``clk_lo`` is still six to a sample, and symbols are counted
-+in samples, so only the engine's time in samples doubles on ``clk_lo``. The
-+model counts 6 core cycles a line there.
++the mode A rate on both clocks, which the interface allows, because it takes
++any pattern of at most one sample a ``dfe_clk`` cycle and counts symbols in
++samples. The core side of the FIFO reads an entry a core cycle, and
++``clk_lo`` still gives six of them a sample, so only the engine's time in
++samples doubles on ``clk_lo``. The model counts 6 core cycles a line there.
 +
 +``register_writes`` writes during traffic. Its first strobe is moved by the
 +testbench to 20 lines after symbol 0's start, where a core reset drops that

@@ -37,7 +37,7 @@
     "files": ["build/eco/src/tb/tb_astoria_tae_pkg.sv", "build/eco/src/tb/tb_ring_agent.sv", "build/eco/src/tb/tb_astoria_tae.sv"],
     "inc": [],
     "data": ["build/eco/src/tests/cases"],
-    "seconds": 33,
+    "seconds": 40,
     "plusargs": ["+test=workload", "+test=mode_b", "+test=offset_bin", "+test=symbol0", "+test=strobe_late",
                  "+test=clock_switch", "+test=core_reset", "+test=dfe_reset", "+test=ring_reset",
                  "+test=ring_collision", "+test=ready_low", "+test=early_path"]

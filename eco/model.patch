@@ -38,7 +38,7 @@
     * - ``channel``, ``make_cases``
       - stimulus and the case files
     * - ``selftest``
-@@ -83,6 +84,33 @@
+@@ -83,6 +84,34 @@
  reference symbols are skipped and in what order words and clock switches
  meet, and the cases keep every such event far from its neighbours.
  
@@ -54,17 +54,18 @@
 +sample four lines after the one given, since the ring takes a few lines to
 +deliver it, and the cases keep every write well clear of the samples that it
 +affects. A ``dfe`` reset given at line ``i`` for ``n`` cycles drops lines
-+``i + 2`` to ``i + n + 4``, as the RTL does: from the second ``dfe_clk``
-+edge after the fall to the fourth after the rise. The interface promises
-+only the bound up to the eighth edge after the rise, and ``make_cases``
++``i + 2`` to ``i + n + 4``, which is what the RTL drops, from the second
++``dfe_clk`` edge after the fall to the fourth after the rise. The interface
++promises only the bound up to the eighth edge after the rise, and ``make_cases``
 +refuses a case in which a symbol start lies within four counted samples of a
 +strobe window's edge under either count.
 +
 +Capture counts only the samples that it sees. A symbol that loses a sample
 +before its prefix ends is never decided, a fill that loses one is abandoned
 +and counted as skipped, and a dropped symbol start does not advance the
-+index. The prefix ends once a symbol, at the first sample whose count is at
-+or past the ``PREFIX`` value held then. A symbol kept before a strobe that
++index. The prefix ends at most once a symbol, at the sample whose count
++equals the ``PREFIX`` value held then, so a write that shortens the prefix
++below the count leaves the symbol undecided. A symbol kept before a strobe that
 +switches the core clock sets no channel estimate, and the switch clears the
 +stored ones. The frequency error reads ``PREFIX`` when the phase passes
 +run.
@@ -72,7 +73,7 @@
  Cycle estimate
  --------------
  
-@@ -164,11 +192,10 @@
+@@ -164,11 +193,10 @@
  What is not modeled
  -------------------
  
@@ -105,11 +106,11 @@
          if self.symbol is None:
              return events
  
-+        # one prefix end a symbol, at the first count at or past its PREFIX value
++        # at most one prefix end a symbol, where the count equals its PREFIX value
          symbol = self.symbol
 -        if self.symbol_sample == registers.prefix[symbol.index]:
 -            if registers.enable and (registers.reference_mask >> symbol.index) & 1:
-+        if not symbol.prefix_done and self.symbol_sample >= registers.prefix[symbol.index]:
++        if not symbol.prefix_done and self.symbol_sample == registers.prefix[symbol.index]:
 +            symbol.prefix_done = True
 +            reference = registers.enable and (registers.reference_mask >> symbol.index) & 1
 +            if reference and not symbol.damaged:
@@ -176,7 +177,7 @@
      # the same symbols again, earlier by a whole number of samples, with their own fraction and gain
      def early_path(self, symbols, advance, gain, fraction):
          data_rng = np.random.default_rng(self.seed if self.data_seed is None else self.data_seed)
-@@ -106,13 +123,175 @@
+@@ -106,13 +123,176 @@
          return stream, strobes, samples
  
  
@@ -203,7 +204,7 @@
 +        signal, starts = transmit(symbols, LEAD, TAIL, self.fraction, data_rng, self.sequence_id)
 +        antennas = receive(signal, self.delay, self.offset, self.gains, self.snr_db, self.level, rng)
 +
-+        # lines a sample: a symbol's own rate, with the lead and tail at their neighbours' rates
++        # lines a sample, the lead and tail at their neighbours' rates
 +        samples = len(signal)
 +        steps = np.full(samples, self.layout[0][4], dtype=np.int64)
 +        for start, symbol in zip(starts, self.layout):
@@ -292,10 +293,10 @@
 +    return (mark, EVENT_DFE_RESET, 0, cycles)
 +
 +
-+# dfe resets against the strobe window, REFERENCE 0x000C in slots of four symbols: a minimum reset 10
-+# samples after strobe 0, which is 40 samples ahead of symbol 0; one at sample 20 of symbol 0, which
-+# strobe 1 follows 100 samples after its start; and one of 8 cycles, 11 samples dropped, between strobe 2
-+# and a start 150 samples after it, 139 counted. The reset 2,000 samples after strobe 1 lies in a
++# dfe resets against the strobe window, with REFERENCE 0x000C in slots of four symbols. A minimum reset
++# comes 10 samples after strobe 0, which is 40 samples ahead of symbol 0. Another falls at sample 20 of
++# symbol 0, which strobe 1 follows 100 samples after its start. One of 8 cycles drops 11 samples between
++# strobe 2 and a start 150 samples after it, 139 counted. The reset 2,000 samples after strobe 1 lies in a
 +# symbol that is no reference, and the last one in the prefix of reference symbol 2 of slot 2.
 +def dfe_reset_case():
 +    layout = [symbol for slot in range(3) for symbol in slot_symbols(slot, 4, (2, 3))]
@@ -319,12 +320,13 @@
 +                       slots_per_frame=10, seed=22, delay=21, fraction=0.6)
 +
 +
-+# Writes during traffic, REFERENCE 0x00C0 from the start. The core reset at slot 1's first symbol leaves
-+# REFERENCE at 0x0001 until it is written back. Slot 2: PREFIX_7 lengthened to 320 at sample 292 of
-+# symbol 7, after its decision. Slot 3, REFERENCE 0x00E0: PREFIX_7 shortened to 288 at sample 292 of
-+# symbol 7, which finds both halves held; enable set at sample 1,000 of symbol 9 and REFERENCE bit 10 set
-+# at sample 1,000 of symbol 10, each then the slot's last reference symbol; and the writes for mode B
-+# from 48,400 samples after the strobe. Symbol 0 of slot 4 comes at the mode B rate.
++# Writes during traffic, with REFERENCE 0x00C0 from the start. The core reset at slot 1's first symbol
++# leaves REFERENCE at 0x0001 until it is written back. In slot 2 PREFIX_7 is lengthened to 320 at sample
++# 292 of symbol 7, after its decision. In slot 3 (REFERENCE 0x00E0) it is shortened to 288 at sample 292
++# of symbol 7, which finds both halves held. Later in slot 3 enable is set at sample 1,000 of symbol 9,
++# and REFERENCE bit 10 at sample 1,000 of symbol 10, each then the slot's last reference symbol. The
++# writes for mode B follow from 48,400 samples after the strobe, and symbol 0 of slot 4 comes at the
++# mode B rate.
 +def register_writes_case():
 +    layout = slot_symbols(1, 1, ()) + slot_symbols(2, 8, (6, 7))
 +    layout += slot_symbols(3, 12, (5, 6, 7), MODE_A_PREFIX[:7] + [320] + MODE_A_PREFIX[8:])
@@ -353,7 +355,7 @@
      position = 16
      for address, data in writes:
          config[position] = address
-@@ -144,6 +323,9 @@
+@@ -144,6 +324,9 @@
      # two antennas' scores on one scale
      Case("unequal_gain", seed=308, slots=1, symbols=2, mask=0x3, offset=0.54, snr_db=-9.0,
           gains=(0.9 * np.exp(0.4j), 0.08 * np.exp(-1.3j))),
@@ -363,7 +365,7 @@
  ]
  
  
-@@ -152,23 +334,14 @@
+@@ -152,23 +335,14 @@
          handle.write("\n".join(lines) + "\n")
  
  
@@ -392,7 +394,7 @@
              "",
              "slot index kept half hypothesis delay error paired fft_exponents decision end"]
      for symbol in model.symbols:
-@@ -189,13 +362,18 @@
+@@ -189,13 +363,18 @@
  def make(case, root=ROOT):
      stream, strobes, samples = case.build()
      writes = case.writes()
@@ -415,15 +417,14 @@
      status = [f"{a:08X}\n{v:08X}" for a, v in model.status()] + [f"{END:08X}"]
 --- a/model/tae_model.py
 +++ b/model/tae_model.py
-@@ -15,8 +15,24 @@
+@@ -15,8 +15,23 @@
  SCORE_LIMIT = (1 << 64) - 1
  CAPTURE_LATENCY = 8
  SWITCH_GAP = 16
 +CYCLES_PER_LINE = (12, 6)
  STATUS_REGISTERS = (STATUS, TIMING, FREQUENCY, LAST_DELAY, LAST_ERROR, SLOT)
  
-+# events.hex: a write over the ring started at the dfe_clk edge that takes the line, or a dfe reset
-+# that falls just after that edge and lasts the given number of dfe_clk cycles
++# kinds of event, each started at the dfe_clk edge that takes its line
 +EVENT_WRITE = 1
 +EVENT_DFE_RESET = 2
 +
@@ -440,7 +441,7 @@
  
  class SymbolResult:
      pass
-@@ -89,10 +105,12 @@
+@@ -89,10 +104,12 @@
              total_re += sum_re
              total_im += sum_im
          paired.append(accumulate)
@@ -457,7 +458,7 @@
      result.paired = paired[0] or paired[1]
      result.phase_sum = (total_re, total_im)
      result.phase = angle(total_re, total_im)
-@@ -136,10 +154,20 @@
+@@ -136,10 +153,20 @@
  
  
  class Model:
@@ -479,7 +480,7 @@
          self.registers = Registers()
          for address, data in writes:
              self.registers.write(address, data)
-@@ -253,10 +281,14 @@
+@@ -253,10 +280,14 @@
              return
          registers = self.registers
          registers.slot_number = next_slot(registers.slot_number, registers.slots_per_frame)
@@ -494,7 +495,7 @@
          self.capture.strobe(registers.slot_number)
  
      def decide(self, symbol, time, values):
-@@ -276,30 +308,53 @@
+@@ -276,30 +307,53 @@
          self.half_busy_until[symbol.half] = float("inf")
          self.capture.keep(symbol, values)
  
@@ -559,7 +560,7 @@
      def status(self):
          return [(address, self.registers.read(address)) for address in STATUS_REGISTERS]
  
-@@ -309,6 +364,10 @@
+@@ -309,6 +363,10 @@
          return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
  
  
@@ -570,7 +571,7 @@
  def load_case(directory):
      config = [int(v, 16) for v in read_hex(os.path.join(directory, "config.hex"))]
      stream = Stream.from_lines(read_hex(os.path.join(directory, "samples.hex")))
-@@ -318,10 +377,15 @@
+@@ -318,10 +376,15 @@
          if config[k] == 0xFFFFFFFF:
              break
          writes.append((config[k], config[k + 1]))

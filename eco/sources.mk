@@ -1,10 +1,9 @@
-# release 1.2 sources: copies of rtl/, tb/, model/ and tests/cases with the ECO patches applied
-# The RTL patch may be set empty, which keeps release 1.1's RTL under the new bench. The copy is
-# made again only when the content of an input or the choice of RTL patch has changed.
 ECO_SRC := $(BUILD)/eco/src
+ECO_CASES := dfe_reset clock_switch register_writes
+
+# ECO_RTL_PATCH set empty keeps release 1.1's RTL under the patched bench
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_PATCHES = $(ECO_RTL_PATCH) eco/tb.patch eco/model.patch eco/cases.patch
-ECO_CASES := dfe_reset clock_switch register_writes
 ECO_INPUTS = $(sort $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*')) \
   $(ECO_PATCHES) eco/sources.mk
 
@@ -12,13 +11,14 @@ ECO_INPUTS = $(sort $(shell find rtl tb model tests/cases -type f -not -path '*/
 
 eco-sources: $(ECO_SRC)/inputs.sha
 
+# rewritten only when the content of an input or the choice of RTL patch changes
 $(BUILD)/eco/stamps/sources.sha: FORCE
 	@mkdir -p $(@D)
 	@{ echo 'ECO_RTL_PATCH=$(ECO_RTL_PATCH)'; sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The new cases come from the patched model. The model's self-test then checks that every case
-# of release 1.1 comes out byte for byte as it is kept.
+# The new cases come from the patched model, and its self-test then checks that every case of
+# release 1.1 comes out byte for byte as it is kept.
 $(ECO_SRC)/inputs.sha: $(BUILD)/eco/stamps/sources.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests

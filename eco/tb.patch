@@ -39,7 +39,7 @@
    int          line_taken = -1;
    int          strobe_next = 0;
  
-+  // case events, and which process is using the ring
++  // case events and ring use
 +  bit          events_done = 0;
 +  bit          events_on_ring = 0;
 +  bit          scenario_on_ring = 0;
@@ -134,14 +134,14 @@
      ring_error_window = 1;
      core_fall_edge = ring_edges;
      core_rise_edge = -1;
-@@ -539,9 +554,46 @@
+@@ -539,9 +554,47 @@
        @(posedge dfe_clk);
    endtask
  
 -  function automatic bit symbol_is_reference();
 -    return shadow[REFERENCE][symbol_index];
 -  endfunction
-+  // case events: ring writes and dfe resets, each started at the dfe_clk edge that takes its line
++  // case events
 +
 +  task automatic play_events();
 +    for (int k = 0; k < event_count; k++)
@@ -149,7 +149,8 @@
 +    events_done = 1;
 +  endtask
 +
-+  // next_line changes only on the falling edge, so at a rising edge it names the line being taken
++  // An event starts at the dfe_clk edge that takes its line. next_line changes only on the falling edge,
++  // so at a rising edge it names the line being taken.
 +  task automatic play_event(int line, logic [7:0] kind, logic [7:0] address, logic [31:0] data);
 +    while (next_line - 1 < line && !stream_done)
 +      @(posedge dfe_clk);
@@ -184,7 +185,7 @@
  
    // east side: timing words, acting on the falling edge of the core clock in use
  
-@@ -581,7 +633,7 @@
+@@ -581,7 +634,7 @@
      if (core_in_reset) begin
        reset_cycles++;
        timing_ready = 0;
@@ -193,7 +194,7 @@
          fail($sformatf("timing port not cleared by a core reset: valid %b word %h", valid, word));
        return;
      end
-@@ -628,7 +680,6 @@
+@@ -628,7 +681,6 @@
          fail($sformatf("timing_word changed from %h to %h while waiting", held_word, word));
      end else if (valid) begin
        held_clock = east_on_lo;
@@ -201,7 +202,7 @@
        last_loaded = word;
        latency_last = -1;
        if (reference_end_seen && word[58]) begin
-@@ -671,13 +722,11 @@
+@@ -671,13 +723,11 @@
  
    function automatic void receive_word(logic [63:0] word, bit clock);
      logic [63:0] expected;
@@ -215,7 +216,7 @@
  
      if (word[63:61] != 3'd0)
        fail($sformatf("timing word %h: bits 63:61 set", word));
-@@ -686,10 +735,12 @@
+@@ -686,10 +736,12 @@
      if (word[60] != clock)
        fail($sformatf("timing word %h: bit 60 says %s, core clock was %s", word,
                       word[60] ? "clk_lo" : "clk_hi", clock ? "clk_lo" : "clk_hi"));
@@ -232,7 +233,7 @@
  
      // loop rules that hold whatever the case
      if (chain_valid && chain_index == index - 1) begin
-@@ -706,29 +757,9 @@
+@@ -706,29 +758,9 @@
      words_received++;
    endfunction
  
@@ -265,7 +266,7 @@
    endfunction
  
    // the next expected word is never presented
-@@ -740,10 +771,16 @@
+@@ -740,10 +772,16 @@
  
    task automatic wait_words();
      longint limit;
@@ -284,7 +285,7 @@
        @(negedge ring_clk);
      end
    endtask
-@@ -758,8 +795,6 @@
+@@ -758,8 +796,6 @@
          value[23:16] = value[23:16] - 8'(status_processed_drop);
          value[31:24] = value[31:24] + 8'(status_replaced_add);
        end
@@ -293,7 +294,7 @@
        expect_register(status_pairs[k][7:0], value, 32'hFFFF_FFFF, "final status");
      end
    endtask
-@@ -769,7 +804,7 @@
+@@ -769,7 +805,7 @@
      while (!stream_done)
        @(posedge dfe_clk);
      wait_words();
@@ -302,7 +303,7 @@
        @(negedge ring_clk);
      if (strobes_taken != strobe_count)
        fail($sformatf("%0d of %0d slot strobes taken", strobes_taken, strobe_count));
-@@ -802,28 +837,27 @@
+@@ -802,28 +838,27 @@
    endtask
  
    // A to B at the first strobe, back to A at the second, to B again at the third with clk_lo a clk_hi
@@ -337,7 +338,7 @@
      wait_line(strobe_line(2) + 200 * lines_per_sample);
      if (switches != 3 || !east_on_lo)
        fail("no second switch to clk_lo at the third strobe");
-@@ -832,7 +866,9 @@
+@@ -832,7 +867,9 @@
      gap_probe = 0;
      ready_policy = READY_RANDOM;
      wait_line(strobe_line(2) + 2000 * lines_per_sample);
@@ -347,7 +348,7 @@
    endtask
  
    // a core reset while a read waits, the pulse ending less than a ring cycle before the next request
-@@ -906,38 +942,39 @@
+@@ -906,38 +943,39 @@
      status_processed_drop = $countones(shadow[REFERENCE][13:0]) * (lost + 1);
    endtask
  
@@ -407,7 +408,7 @@
      #(lead - 0.1);
      core_reset_assert();
      #(CORE_RESET_WIDTH);
-@@ -995,7 +1032,7 @@
+@@ -995,7 +1033,7 @@
    endtask
  
    task automatic scenario_ring_reset();
@@ -416,7 +417,7 @@
      wait_line(strobe_line(1) + 500 * lines_per_sample);
      write_register(PREFIX + 10, 32'h101);
      write_register(PREFIX + 11, 32'h0B2);
-@@ -1010,6 +1047,7 @@
+@@ -1010,6 +1048,7 @@
      check_configuration("after ring resets");
      wait_line(strobe_line(1) + 3000 * lines_per_sample);
      check_configuration("well after ring resets");
@@ -424,7 +425,7 @@
    endtask
  
    task automatic collide(logic [1:0] first_command, logic [7:0] first_address, logic [31:0] first_data,
-@@ -1054,9 +1092,14 @@
+@@ -1054,9 +1093,14 @@
        fail($sformatf("write to read-only %s answered %s", register_name(address), status_name(status)));
    endtask
  
@@ -440,7 +441,7 @@
      write_register(PREFIX + 10, 32'h111);
      write_register(PREFIX + 11, 32'h122);
      collide(COMMAND_READ, PREFIX + 10, 32'd0, COMMAND_READ, PREFIX + 11, 32'd0);
-@@ -1081,6 +1124,7 @@
+@@ -1081,6 +1125,7 @@
      check_configuration("after collisions");
      register_sweep();
      check_configuration("after the register sweep");
@@ -448,7 +449,7 @@
    endtask
  
    // after the case: requests during a core reset are refused, and nothing they asked for is done
-@@ -1179,6 +1223,7 @@
+@@ -1179,6 +1224,7 @@
  
      fork
        run_scenario();

@@ -10,11 +10,11 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # The base layers, the pins and the outline are release 1.1's, and so are the masks above the
-# highest that the ECO's wiring needs. Spare flops taken as registers join a leaf net of the core
-# tree and a scan chain, which the clock tree and netlist items would count as changes.
+# highest that the ECO's wiring needs. The clock tree is held too, but for the four spare flops
+# that the ECO takes as registers, which join leaf nets of the core tree as new sinks.
 [frozen]
 start = "build/flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_28_11", "spare_28_12", "spare_29_11", "spare_29_12"]
 reason = "the four spare flops that the ECO takes as registers join the core tree and the scan chains, by design"

@@ -1,0 +1,248 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 fixes four functional faults of release 1.1 (E1 to E4, in the
+specification, section Release 1.2 ECO) in metal only, on the base layers of
+release 1.1's routed database as ``make gds`` builds it. This record gives the
+faults as the patched testbench shows them on release 1.1's RTL, the logic
+change, the mapping onto spare cells with the runs that decided it, and the
+layout that came out.
+
+The faults on release 1.1's RTL
+-------------------------------
+
+Each check went into an existing run of the patched testbench, which keeps its
+twelve runs and their names (``eco/tb.patch``). Three runs take new cases,
+which the patched model generates when ``make eco-sources`` copies the sources
+(``eco/model.patch``). The cases can carry events: a ring write or a ``dfe``
+reset started at a given line.
+
+==================  ==============  ===================  =================================================
+Run                 Case before     Case now             Checks
+==================  ==============  ===================  =================================================
+``dfe_reset``       ``mode_a``      ``dfe_reset``        E1 (a), (b) and (c), the old reset 2,000 samples
+                                                         after strobe 1, and a reset in a reference
+                                                         symbol's prefix
+``clock_switch``    ``mode_b``      ``clock_switch``     E2 at switching strobes -143, 0 and +143 samples
+                                                         from symbol 0 in 14-symbol slots, with REFERENCE
+                                                         0x2001, and the old switch, gap and held-word
+                                                         checks
+``ring_collision``  ``no_reference`` ``register_writes``  E4 lengthened and shortened, the E3 write after a
+                                                         decision, late ``enable`` and ``REFERENCE``
+                                                         writes, the mode switch with both prefix writes
+                                                         inside the window, and the old core reset,
+                                                         collisions and sweep
+==================  ==============  ===================  =================================================
+
+On release 1.1's RTL under the patched testbench (sign-off's bench check on a
+copy of the ECO's configuration with release 1.1's RTL), 16 of 19 items
+passed and the three runs above failed, each at its first check::
+
+    fail run/test=clock_switch: BENCH FAIL: timing word 1 is 0c00000ccd0002b2 (slot 0, TA 690, FO 3277, hypothesis 00, processed 1, pair 1, clock 0), expected 04000000000002b2 (slot 0, TA 690, FO 0, hypothesis 00, processed 1, pair 0, clock 0)
+    fail run/test=dfe_reset: BENCH FAIL: 0 of 3 timing words received, none for slots 1 2 3
+    fail run/test=ring_collision: BENCH FAIL: timing word 0 is 05030040000002d4 (slot 3, TA 724, FO 16384, hypothesis 01, processed 1, pair 0, clock 0), expected 0d0300490a0002d4 (slot 3, TA 724, FO 18698, hypothesis 01, processed 1, pair 1, clock 0)
+
+Variant cases made each sub-check fail alone on release 1.1's RTL: E1 (a)
+(``timing word for slot 2 received where the word for slot 1 was
+expected``), E1 (b) (``1 of 2 timing words received``), E1 (c) (``2 of 3
+timing words received``), E2 at -143, 0 and +143 (a phase pair across the
+switch, FO stepping by 3,277, 3,262 and 3,245), and E4 lengthened (the word
+of slot 3 formed after symbol 6 alone, and one skip too many). Sign-off keeps
+the whole case as the fault ``release_1_1_rtl``.
+
+The faults showed as the plan gives them, except in size. E2's wrong ``FO``
+step is 3,277 units, not up to 7,650, because the case's stream carries a true
+offset of 0.2 subcarrier across the switch and the pair measures it. E3's
+error with L = 320 is 546 units, not about 475: the 16hL term gives 475 and
+the divisor 4096 + L the rest. The E3 outcome, the late writes and the mode
+switch are right on release 1.1, so those checks pass there. Each was made to
+fail on a planted fault instead (a naive greater-or-equal fix, an armed flag
+dropped only on a decision, expectations with ``PREFIX`` held at the decision,
+the ``PREFIX_0`` write moved after the next symbol 0's decision, which gave
+512 in TA, and an armed flag kept through a hold).
+
+The block drops fewer samples in a ``dfe`` reset than the interface's bound:
+a minimum pulse drops 6 (the samples at the second ``dfe_clk`` edge after the
+fall up to the fourth after the rise), not 11. Case (c) therefore uses an
+8-cycle pulse for its 11 dropped samples, and the interface document now
+states the drop. ``make_cases`` refuses a case whose symbol start lies within
+four counted samples of a window edge.
+
+The testbench was first written for the greater-or-equal prefix end of trial
+1 below. On the final RTL, whose prefix end stays an equality, it failed
+``ring_collision`` at the shortened ``PREFIX_7`` (``timing word for slot 5
+received where the word for slot 4 was expected``). The model now follows the
+interface document's final text, where that write is outside the write window
+and leaves the symbol undecided, as in release 1.1, so the check holds the
+ruled outcome and passes on release 1.1 as well.
+
+Expected outputs that changed in existing runs, each because the run has a new
+case: ``dfe_reset`` (words 0C01000C9C000216, 0402000C9C00042C,
+0403000C9C000642 and STATUS 0x0004_0001, against release 1.1's mode A
+words; slot 1's symbol 3 is abandoned by reset (c) and slot 2's symbol 2 is
+never decided), ``clock_switch`` (four words compared exactly, with no pair,
+where release 1.1's run masked ``FO``, bit 59 and bit 60), and
+``ring_collision`` (words and STATUS of the new case, where it had none).
+A core reset that falls while the core runs on ``clk_lo`` clears
+``timing_word`` at the fourth ``clk_hi`` edge rather than the third, because
+the ``clk_lo`` gate drains its high phase into the root first. Release 1.1's
+testbench never reset the core on ``clk_lo``, and the patched one allows the
+later edge, which the interface's "second core edge" covers.
+
+The logic change
+----------------
+
+The RTL patch (``eco/rtl.patch``) changes ``tae_capture``, ``tae_sequencer``
+and the top's wiring between them. The patched RTL was synthesized as release
+1.1's was, and its registers compared with release 1.1's netlist by name:
+besides the four new registers (``prefix_armed``, ``half_stale[1:0]`` and
+``select_seen``), the next-state functions of ``symbol_active``,
+``sample_index``, ``window_open``, ``window_count``, ``reference_symbol`` and
+``estimate_valid[1:0]`` change. The difference was then mapped by hand onto
+release 1.1's netlist, one readable assignment a spare, in
+``eco/functional_eco.tcl``.
+
+- E1: the clear term of ``sample_index`` and ``window_open`` (AO21
+  ``_114665_``) takes a start that no hold dropped and the core reset in place
+  of the hold, and the inverter that gave ``symbol_active`` and
+  ``window_count`` the inverted hold (``rebuffer18445``) takes the core reset.
+  No gate loses its function, so none had to be tied.
+- E1 and E4: ``prefix_armed`` is set by a start that no hold dropped and
+  cleared by a hold or as the prefix end passes, decided or not. Its next
+  value enters ``reference_symbol`` beside ``enable``, so a symbol is decided
+  at most once and never after a hold cut it.
+- E2: ``select_seen`` follows the clock mux select, both ``half_stale`` flags
+  are set when it differs, and a keep clears its half's flag. The sequencer's
+  two ``estimate_valid`` bits take the end of a phase pass only from a half
+  that is not stale. ``estimate_slot`` and ``estimate_index`` keep the
+  ungated end, as the RTL has it.
+- E3 is ruled, with no logic: the interface document (section Conflicts)
+  gives a ``PREFIX`` write window that software times from the strobe.
+
+The mapping, run by run
+-----------------------
+
+Each trial edited a copy of release 1.1's ``final.odb``, routed the touched
+nets alone and timed the result on extracted wires at SS and FF
+(``eco/report.tcl``). The flow's own figure for release 1.1 is +17.0 ps of
+setup in mode A at SS, which sign-off reads as +27.1 ps.
+
+=====  ===========================================================  ======  ==========  =================================================
+Trial  Mapping                                                      Spares  Setup A SS  Worst path and cause
+=====  ===========================================================  ======  ==========  =================================================
+1      E4 as the plan gives it: ``sample_index >= PREFIX``, a          47      -637.9 ps   ``sample_index[1]`` through a 9-stage carry chain
+       majority carry chain over clusters 8, 18, 28 and 27                             to ``prefix_armed``; the count and prefix registers
+                                                                                       sit 40 to 70 um from the nearest spares, and their
+                                                                                       QN pins and inverters took 430 ps to get there
+2      equality kept, ``prefix_armed`` into the decision's OR3         22      -48.5 ps    ``prefix_end`` through a spare AO22 and back into
+                                                                                       the decision, to ``fill_position``
+3      ``prefix_armed`` into ``reference_symbol`` through its          19      -33.1 ps    ``current_index`` through the selected REFERENCE
+       selected-bit input                                                              bit and a spare detour; ``estimate_slot`` -13.3 ps,
+                                                                                       from a heavier ``queue_half`` load
+4      through the ``enable`` input; only the two valid bits take      19      +3.3 ps     ``mux_select``, whose QN carried two new wires,
+       the gated phase-pass end                                                        into the clock mux's synchronizer
+5      one ``mux_select`` tap in cluster 29                             19      +14.4 ps    core reset into ``window_count``, through the
+                                                                                       inverter ``_021167_`` with two more loads
+6      the hold inverter ``rebuffer18445`` takes the core reset        19      +17.1 ps    ``timing_word``, as in release 1.1
+=====  ===========================================================  ======  ==========  =================================================
+
+Trial 3 also found a fault of the mapping: ``remap17757``, which looked like
+``estimate_valid[1]``'s gate, also writes ``estimate_slot`` and
+``estimate_index``, so gating it changed them too. Trial 4 gates the valid
+bits' own cells. The equivalence check below would have failed on trial 3.
+
+The greater-or-equal compare of trial 1 cannot meet timing from the spare
+clusters, which all lie in the cell band between the macro tiers while the
+count and prefix registers were placed in the north channel beside
+``u_capture``'s other control. E4 keeps the equality compare, which fixes the
+second decision after a lengthening write and the late decision after a late
+``enable`` or ``REFERENCE`` bit. A write that shortens the prefix of a symbol
+in its prefix, which then has no prefix end, is ruled out by the write window
+of E3. The greater-or-equal compare is listed open for a release that lays the
+base layers anew, with E3's prefix length carried with the symbol.
+
+The spares used
+---------------
+
+Written by ``make eco`` into ``build/eco/spares_used.txt``:
+
+=======  ============  =======  =================================  ======================
+Cluster  Spare         Cell     Role                               Net
+=======  ============  =======  =================================  ======================
+18       spare_18_10   AO22x1   half_stale[0] cleared              eco_stale0_clear
+18       spare_18_6    NOR2x1   half_stale[0] next                 eco_stale0_next
+19       spare_19_0    INVx2    phase pass end, inverted           eco_estimate_set_n
+28       spare_28_11   SDFHx1   prefix_armed                       eco_armed_n
+28       spare_28_6    NOR2x1   prefix end passes                  eco_prefix_passes
+28       spare_28_7    NOR2x1   armed kept                         eco_armed_kept
+28       spare_28_10   AO22x1   prefix_armed next                  eco_armed_next
+28       spare_28_4    NAND2x1  enabled and armed, inverted        eco_enable_armed_n
+28       spare_28_12   SDFHx1   half_stale[0]                      eco_stale0_n
+28       spare_28_8    AOI22x1  head half stale                    eco_head_stale
+29       spare_29_1    INVx2    mux_select, true                   eco_mux_select
+29       spare_29_11   SDFHx1   select_seen                        eco_select_seen_n
+29       spare_29_0    INVx2    select_seen, true                  eco_select_seen
+29       spare_29_8    AOI22x1  select unchanged                   eco_change_n
+29       spare_29_12   SDFHx1   half_stale[1]                      eco_stale1_n
+29       spare_29_10   AO22x1   half_stale[1] cleared              eco_stale1_clear
+29       spare_29_6    NOR2x1   half_stale[1] next                 eco_stale1_next
+29       spare_29_7    NOR2x1   estimate set                       eco_estimate_set
+29       spare_29_4    NAND2x1  estimate set, antenna 1, inverted  eco_estimate_set1_n
+=======  ============  =======  =================================  ======================
+
+By kind: 4 flops, 3 AO22, 2 AOI22, 6 NOR2, 2 NAND2 and 2 inverters. The
+flops are clocked from the leaf nets ``clknet_leaf_85`` (cluster 28, the leaf
+of ``half_held`` and ``fill_half``) and ``clknet_leaf_89`` (cluster 29, the
+leaf of ``mux_select``), and join chains 10 and 11 ahead of
+``u_capture.fill_half``, ``u_capture.symbol_half`` and
+``u_sequencer.gap_matched``. Chain 10 grows from 924 to 926 flops and chain 11
+from 925 to 927, so their inversions stay as they were.
+
+The layout
+----------
+
+``make eco`` reached the layout below in about a minute before the timing
+report, which takes about four. Of the 54 touched nets, 4 only lost pins and
+keep their wire less the branches to those pins (``net6096``, the capture
+hold, 78 of 86 wire statements kept, its M6 and M7 trunk among them), and 50
+were routed alone on M2 to M5 with every other wire held, in 7 s at 8 threads,
+with 0 router violations.
+
+::
+
+    untouched nets identical 88116
+    changed masks M1 V1 M2 V2 M3 V3 M4 V4 M5
+    held layers V5 M6 V6 M7 V7 M8 V8 M9
+    compare_wiring: PASS
+
+====================  ===========  ===========
+Figure                Release 1.1  Release 1.2
+====================  ===========  ===========
+Setup, mode A, SS     +17.0 ps     +17.1 ps
+Setup, mode B, SS     +137.5 ps    +137.5 ps
+Setup, shift, SS      +227.0 ps    +227.0 ps
+Hold, mode A, FF      +15.0 ps     +15.0 ps
+Hold, mode B, FF      +14.9 ps     +14.9 ps
+Hold, shift, FF       +15.0 ps     +15.0 ps
+Router violations     0            0
+Cells added or moved  (none)       0
+====================  ===========  ===========
+
+These are the flow's figures on extracted wires (``build/eco/reports``).
+The hold at FF is met without a new cell. The checks of the ECO's layout:
+the scan shift simulation of the ECO's netlist (4,030 bits over 16 chains,
+0 wrong), the floorplan check with the joined spares on the chains, the clock
+report at SS, TT and FF, the crossing report in every mode, and eqcheck of the
+layout against the patched RTL, all passed. Sign-off's figures are in the
+record of the release.
+
+@SIGNOFF@
+
+Not done
+--------
+
+- The greater-or-equal prefix compare of E4 and E3's prefix length carried
+  with the symbol, both for a release that lays the base layers anew.
+- M1 is counted as changed because the new and removed via landings are M1
+  shapes. They lie inside the cells' M1 pins, so the M1 geometry may well be
+  unchanged, but no XOR of the GDS was run on the final layout.
