@@ -391,7 +391,7 @@ equivalence-eco:
 
 # the project's checks on the ECO's layout and sources
 # Like the checks of the flow's layout, each reads what make eco has written and builds nothing.
-.PHONY: eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-tests
+.PHONY: eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-masks eco-tests
 
 eco-check-route:
 	$(PYTHON) scripts/check_route.py --summary $(ECO)/reports/8_eco_summary.txt \
@@ -413,9 +413,16 @@ eco-crossings:
 eco-tests:
 	$(MAKE) --no-print-directory -f tests/Makefile DESIGN_JSON=$(ROOT)/eco/design.json TESTS_BUILD=$(abspath $(BUILD))/tests/eco
 
+# The masks by merged geometry: M1 is drawn again only inside the cells' pins, so it stays as
+# release 1.1's with V5 to M9, which sign-off holds by shape.
+ECO_SAME_MASKS := M1 V5 M6 V6 M7 V7 M8 V8 M9
+eco-masks:
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(FLOW)/final.gds $(ECO)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --same $(ECO_SAME_MASKS) | tee $(ECO)/reports/masks_gds.txt
+
 eco-checks: $(ECO)/final.gds $(ECO)/final.v $(ECO)/1_synth.v
 	@status=0; \
-	for part in eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings equivalence-eco eco-tests; do \
+	for part in eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-masks equivalence-eco eco-tests; do \
 	  $(MAKE) --no-print-directory $$part || status=1; \
 	done; \
 	exit $$status

@@ -1122,11 +1122,12 @@ and case patches are kept in ``eco/`` and applied to a copy.
        is left open for a release that lays the base layers anew.
    * - E4
      - The prefix end compared the count with ``PREFIX`` for equality, so a
-       lengthening write decided a symbol twice, and a late ``enable``
-       decided one late.
-     - Fixed for both. A shortening write in a prefix is ruled by the same
-       write window, because a greater-or-equal compare on spare gates
-       missed setup.
+       lengthening write decided a symbol twice, and a shortening one never
+       decided it.
+     - Fixed for the second decision, and a late ``enable`` or
+       ``REFERENCE`` write still decides nothing. A shortening write in a
+       prefix is ruled by the same write window, because a greater-or-equal
+       compare on spare gates missed setup.
 
 The change uses 19 of the 480 spare cells, four of them flops taken as
 registers (``prefix_armed``, ``half_stale[0]``, ``half_stale[1]`` and
@@ -1136,8 +1137,8 @@ that leaf, just ahead of it. Its reset value comes from the capture unit's
 pipelined reset or hold. Of the nets that the change touches, those that only
 lost pins keep their wire less the branches to those pins, and the rest are
 routed alone on M2 to M5, with every other wire held, and spliced in. So the
-masks M1 to M5 and V1 to V4 change, and V5 to V8 and M6 to M9 are release
-1.1's.
+masks V1 to V4 and M2 to M5 change, and M1 (whose new shapes are via
+landings inside the cells' pins), V5 to V8 and M6 to M9 are release 1.1's.
 
 Targets of release 1.2: every locked limit and goal in every mode and corner,
 no cell added, moved or resized, the masks above, and release 1.1's margins

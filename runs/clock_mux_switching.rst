@@ -100,3 +100,26 @@ offsets and 330 ps at a seventh, against its 331 ps limit. With the
 ``clk_hi`` enable made to ignore the select, the RTL run failed on the
 readback instead (``enables clk_hi 1, clk_lo 0``, 16 of 32 readbacks
 differing).
+
+Release 1.1 and 1.2 cells
+-------------------------
+
+Release 1.1 laid the base layers anew, and release 1.2 keeps them, so the
+gate-level run was repeated on the mux's cells of that layout (``make -f
+tests/Makefile clock_mux_gates`` with the routed netlist and SPEF of the
+release 1.1 flow, whose mux cells and wires the ECO of release 1.2 does not
+touch). It passed::
+
+    steady clk_hi at the mux output: high 344 ps, low 331 ps
+    shortest high pulse 344 ps, shortest low pulse 331 ps (limit 331 ps)
+    readbacks differing: 0 of 32
+    CLOCK MUX PASS
+
+Every switch in both directions at the 16 offsets gave 344 to 348 ps high and
+331 to 334 ps low, and no switching pulse was shorter than the steady one
+(330 ps on release 1.0's cells). One timing check fired, a removal check of
+the asynchronous set of ``high_enable_reg`` against its clock at 3.1 ns, where
+the testbench releases ``core_reset_n`` 7 ps after a ``clk_hi`` edge. The
+register's input already holds the preset value then, which is why the
+release cannot upset it (sign-off's crossing list gives the same reason), and
+no later check fired.

@@ -154,9 +154,9 @@ bits' own cells. The equivalence check below would have failed on trial 3.
 The greater-or-equal compare of trial 1 cannot meet timing from the spare
 clusters, which all lie in the cell band between the macro tiers while the
 count and prefix registers were placed in the north channel beside
-``u_capture``'s other control. E4 keeps the equality compare, which fixes the
-second decision after a lengthening write and the late decision after a late
-``enable`` or ``REFERENCE`` bit. A write that shortens the prefix of a symbol
+``u_capture``'s other control. E4 keeps the equality compare, with the armed
+flag, which fixes the second decision after a lengthening write and keeps a
+late ``enable`` or ``REFERENCE`` bit from deciding anything. A write that shortens the prefix of a symbol
 in its prefix, which then has no prefix end, is ruled out by the write window
 of E3. The greater-or-equal compare is listed open for a release that lays the
 base layers anew, with E3's prefix length carried with the symbol.
@@ -228,6 +228,24 @@ Router violations     0            0
 Cells added or moved  (none)       0
 ====================  ===========  ===========
 
+The wire comparison counts M1 as changed because the new and removed via
+landings are M1 shapes. An XOR of the merged geometry of the two GDS files
+(``make eco-masks``, ``scripts/gds_xor.py``) shows M1 unchanged, since those
+landings lie inside the cells' own M1 pins, so eight masks change::
+
+    gds_xor: M1 (19/0) unchanged, 0 pieces, 0.0000 um2
+    gds_xor: V1 (21/0) changed, 221 pieces, 0.0716 um2
+    gds_xor: M2 (20/0) changed, 329 pieces, 1.7489 um2
+    gds_xor: V2 (25/0) changed, 465 pieces, 0.1507 um2
+    gds_xor: M3 (30/0) changed, 358 pieces, 2.3045 um2
+    gds_xor: V3 (35/0) changed, 318 pieces, 0.1374 um2
+    gds_xor: M4 (40/0) changed, 335 pieces, 11.3703 um2
+    gds_xor: V4 (45/0) changed, 436 pieces, 0.2511 um2
+    gds_xor: M5 (50/0) changed, 187 pieces, 10.8233 um2
+    gds_xor: V5 (55/0) unchanged, 0 pieces, 0.0000 um2
+
+and V6 to M9 unchanged as well.
+
 These are the flow's figures on extracted wires (``build/eco/reports``).
 The hold at FF is met without a new cell. The checks of the ECO's layout:
 the scan shift simulation of the ECO's netlist (4,030 bits over 16 chains,
@@ -243,6 +261,3 @@ Not done
 
 - The greater-or-equal prefix compare of E4 and E3's prefix length carried
   with the symbol, both for a release that lays the base layers anew.
-- M1 is counted as changed because the new and removed via landings are M1
-  shapes. They lie inside the cells' M1 pins, so the M1 geometry may well be
-  unchanged, but no XOR of the GDS was run on the final layout.

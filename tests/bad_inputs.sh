@@ -14,7 +14,7 @@ python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request pin_marks eco_trim eco_masks)
+  dfe_request pin_marks eco_trim eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -261,6 +261,13 @@ EOF
         "$python" eco/compare_wiring.py --before "$flow/final.def" --after "$eco/final.def" \
         --nets "$eco/changed_nets.txt" --lef "$(echo 'source flow/settings.tcl; puts $tech_lef' | tclsh)" \
         --held V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 --report "$work/masks.txt"
+      ;;
+    eco_gds)
+      # the ECO's GDS held to release 1.1's M2, which its new wiring changes
+      need "$flow/final.gds" "$eco/final.gds"
+      expect_fail eco_gds 'gds_xor: FAIL M2 changed' \
+        "${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}" scripts/gds_xor.py "$flow/final.gds" "$eco/final.gds" \
+        "$PLATFORM_DIR/KLayout/asap7.lyp" --layers M2 --same M2
       ;;
     *)
       echo "bad_inputs: no case $case"
