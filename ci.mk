@@ -68,7 +68,8 @@ ci-signoff-groups: ci-bench .WAIT ci-coverage .WAIT ci-mutants
 ci-simulations: ci-model-check .WAIT ci-unit .WAIT ci-eco-tests
 
 ci-route ci-early: ci-flow
-ci-gds ci-eco: ci-route
+ci-gds: ci-route
+ci-eco: ci-gds
 ci-equivalence ci-check-route ci-scan-test ci-floorplan ci-clock-report-route ci-gray-report ci-vt-share: \
   ci-eco
 
