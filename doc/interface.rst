@@ -684,6 +684,12 @@ Conflicts
    * - A strobe during a core reset or a gap
      - Ignored. The slot number does not advance.
 
+   * - A slot strobe against a symbol start
+     - The symbol that starts within 144 samples of the strobe is symbol 0,
+       as given under Slot strobe.
+   * - Samples during a ``dfe`` or core reset
+     - Dropped, as given under Resets.
+
 A kept symbol is in process from its decision until at most 16,384 samples
 later: its fill of 4,096 samples, a wait behind the symbol before it, and its
 own processing, each about 4,900 samples at one butterfly unit. ``PREFIX_l``
@@ -692,11 +698,6 @@ one is in process. For a mode switch, software writes ``PREFIX_0`` and ``PREFIX_
 ``clock_select`` between 48,000 and 61,000 samples after the strobe that
 starts the last slot in the old mode. Symbol 7 of that slot is then done in
 either mode, and symbol 0 of the next slot is not yet decided.
-   * - A slot strobe against a symbol start
-     - The symbol that starts within 144 samples of the strobe is symbol 0,
-       as given under Slot strobe.
-   * - Samples during a ``dfe`` or core reset
-     - Dropped, as given under Resets.
 
 Rules for the neighbours
 ------------------------

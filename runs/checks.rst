@@ -75,6 +75,21 @@ then.
    * - equivalence (``make equivalence``)
      - the placed netlist with one AND gate changed to an OR gate
      - no proof (exit 2), which fails the check; see ``tools/README.rst``
+   * - ECO trim (``eco/trim_def.py``)
+     - the kept pins of the capture hold with one of them 20 um away from
+       where the wire reaches it (``tests/bad_inputs.sh eco_trim``)
+     - fails: the trimmed wire of net6096 no longer joins its pins
+   * - ECO wiring and masks (``eco/compare_wiring.py``)
+     - the ECO's layout held to release 1.1's V4 and M5, which its wiring
+       changes (``eco_masks``)
+     - fails: compare_wiring: FAIL, held layers changed
+   * - ECO masks by GDS geometry (``scripts/gds_xor.py``)
+     - the ECO's GDS held to release 1.1's M2 (``eco_gds``)
+     - fails: gds_xor: FAIL M2 changed
+   * - patched testbench (sign-off fault ``release_1_1_rtl``)
+     - release 1.1's RTL under the testbench of release 1.2
+     - fails: the ``dfe_reset``, ``clock_switch`` and ``ring_collision``
+       runs (``runs/functional_eco.rst``)
 
 Not run on a bad input in this record: the FFT, correlator, detector and
 sequencer unit tests, and the four-symbol burst run, which is the top-level

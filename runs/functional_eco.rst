@@ -17,26 +17,27 @@ which the patched model generates when ``make eco-sources`` copies the sources
 (``eco/model.patch``). The cases can carry events: a ring write or a ``dfe``
 reset started at a given line.
 
-==================  ==============  ===================  =================================================
-Run                 Case before     Case now             Checks
-==================  ==============  ===================  =================================================
-``dfe_reset``       ``mode_a``      ``dfe_reset``        E1 (a), (b) and (c), the old reset 2,000 samples
-                                                         after strobe 1, and a reset in a reference
-                                                         symbol's prefix
-``clock_switch``    ``mode_b``      ``clock_switch``     E2 at switching strobes -143, 0 and +143 samples
-                                                         from symbol 0 in 14-symbol slots, with REFERENCE
-                                                         0x2001, and the old switch, gap and held-word
-                                                         checks
-``ring_collision``  ``no_reference`` ``register_writes``  E4 lengthened and shortened, the E3 write after a
-                                                         decision, late ``enable`` and ``REFERENCE``
-                                                         writes, the mode switch with both prefix writes
-                                                         inside the window, and the old core reset,
-                                                         collisions and sweep
-==================  ==============  ===================  =================================================
+==================  ==================  ===================  =============================================
+Run                 Case before         Case now             Checks
+==================  ==================  ===================  =============================================
+``dfe_reset``       ``mode_a``          ``dfe_reset``        E1 (a), (b) and (c), the old reset 2,000
+                                                             samples after strobe 1, and a reset in a
+                                                             reference symbol's prefix
+``clock_switch``    ``mode_b``          ``clock_switch``     E2 at switching strobes -143, 0 and +143
+                                                             samples from symbol 0 in 14-symbol slots,
+                                                             with REFERENCE 0x2001, and the old switch,
+                                                             gap and held-word checks
+``ring_collision``  ``no_reference``    ``register_writes``  E4 lengthened and shortened, the E3 write
+                                                             after a decision, late ``enable`` and
+                                                             ``REFERENCE`` writes, the mode switch with
+                                                             both prefix writes inside the window, and
+                                                             the old core reset, collisions and sweep
+==================  ==================  ===================  =============================================
 
-On release 1.1's RTL under the patched testbench (sign-off's bench check on a
-copy of the ECO's configuration with release 1.1's RTL), 16 of 19 items
-passed and the three runs above failed, each at its first check::
+On release 1.1's RTL under the patched testbench (sign-off's fault
+``release_1_1_rtl`` in the record run of commit ad18c1d, whose bench logs hold
+every run), nine runs passed and the three runs above failed, each at its
+first check::
 
     fail run/test=clock_switch: BENCH FAIL: timing word 1 is 0c00000ccd0002b2 (slot 0, TA 690, FO 3277, hypothesis 00, processed 1, pair 1, clock 0), expected 04000000000002b2 (slot 0, TA 690, FO 0, hypothesis 00, processed 1, pair 0, clock 0)
     fail run/test=dfe_reset: BENCH FAIL: 0 of 3 timing words received, none for slots 1 2 3
@@ -127,24 +128,44 @@ nets alone and timed the result on extracted wires at SS and FF
 (``eco/report.tcl``). The flow's own figure for release 1.1 is +17.0 ps of
 setup in mode A at SS, which sign-off reads as +27.1 ps.
 
-=====  ===========================================================  ======  ==========  =================================================
-Trial  Mapping                                                      Spares  Setup A SS  Worst path and cause
-=====  ===========================================================  ======  ==========  =================================================
-1      E4 as the plan gives it: ``sample_index >= PREFIX``, a          47      -637.9 ps   ``sample_index[1]`` through a 9-stage carry chain
-       majority carry chain over clusters 8, 18, 28 and 27                             to ``prefix_armed``; the count and prefix registers
-                                                                                       sit 40 to 70 um from the nearest spares, and their
-                                                                                       QN pins and inverters took 430 ps to get there
-2      equality kept, ``prefix_armed`` into the decision's OR3         22      -48.5 ps    ``prefix_end`` through a spare AO22 and back into
-                                                                                       the decision, to ``fill_position``
-3      ``prefix_armed`` into ``reference_symbol`` through its          19      -33.1 ps    ``current_index`` through the selected REFERENCE
-       selected-bit input                                                              bit and a spare detour; ``estimate_slot`` -13.3 ps,
-                                                                                       from a heavier ``queue_half`` load
-4      through the ``enable`` input; only the two valid bits take      19      +3.3 ps     ``mux_select``, whose QN carried two new wires,
-       the gated phase-pass end                                                        into the clock mux's synchronizer
-5      one ``mux_select`` tap in cluster 29                             19      +14.4 ps    core reset into ``window_count``, through the
-                                                                                       inverter ``_021167_`` with two more loads
-6      the hold inverter ``rebuffer18445`` takes the core reset        19      +17.1 ps    ``timing_word``, as in release 1.1
-=====  ===========================================================  ======  ==========  =================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Mapping
+     - Spares
+     - Setup A SS
+     - Worst path and cause
+   * - 1
+     - E4 as the plan gives it: ``sample_index >= PREFIX``, a majority carry chain over clusters 8, 18, 28 and 27
+     - 47
+     - -637.9 ps
+     - ``sample_index[1]`` through a 9-stage carry chain to ``prefix_armed``; the count and prefix registers sit 40 to 70 um from the nearest spares, and their QN pins and inverters took 430 ps to get there
+   * - 2
+     - equality kept, ``prefix_armed`` into the decision's OR3
+     - 22
+     - -48.5 ps
+     - ``prefix_end`` through a spare AO22 and back into the decision, to ``fill_position``
+   * - 3
+     - ``prefix_armed`` into ``reference_symbol`` through its selected-bit input
+     - 19
+     - -33.1 ps
+     - ``current_index`` through the selected REFERENCE bit and a spare detour; ``estimate_slot`` -13.3 ps, from a heavier ``queue_half`` load
+   * - 4
+     - through the ``enable`` input; only the two valid bits take the gated phase-pass end
+     - 19
+     - +3.3 ps
+     - ``mux_select``, whose QN carried two new wires, into the clock mux's synchronizer
+   * - 5
+     - one ``mux_select`` tap in cluster 29
+     - 19
+     - +14.4 ps
+     - core reset into ``window_count``, through the inverter ``_021167_`` with two more loads
+   * - 6
+     - the hold inverter ``rebuffer18445`` takes the core reset
+     - 19
+     - +17.1 ps
+     - ``timing_word``, as in release 1.1
 
 Trial 3 also found a fault of the mapping: ``remap17757``, which looked like
 ``estimate_valid[1]``'s gate, also writes ``estimate_slot`` and
@@ -225,7 +246,6 @@ Hold, mode A, FF      +15.0 ps     +15.0 ps
 Hold, mode B, FF      +14.9 ps     +14.9 ps
 Hold, shift, FF       +15.0 ps     +15.0 ps
 Router violations     0            0
-Cells added or moved  (none)       0
 ====================  ===========  ===========
 
 The wire comparison counts M1 as changed because the new and removed via
@@ -254,7 +274,60 @@ report at SS, TT and FF, the crossing report in every mode, and eqcheck of the
 layout against the patched RTL, all passed. Sign-off's figures are in the
 record of the release.
 
-@SIGNOFF@
+Sign-off
+--------
+
+``make signoff`` with ``--record`` on a clean clone of commit ad18c1d built
+release 1.1 from the sources, applied the ECO and ran the ECO's configuration
+(95 minutes in all on 10 cores, beside other work)::
+
+    PASS  bench        19 of 19 items passed
+    PASS  frozen       15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  faults       6 of 6 items passed
+    SIGNOFF PASS astoria_tae: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check held the base layers, pins, pin order, outline, ports and the
+clock tree (but for the four spare flops' new sinks) and the layers V5 to M9,
+with 0 cells added, removed, resized or moved and 54 nets rerouted. Every
+project check after it passed: the routed timing check, the scan shift
+simulation, the floorplan and chain check, the clock report at SS, TT and FF,
+the crossing report, the SLVT share, equivalence of the ECO's layout with the
+patched RTL, and the clock mux, reset, burst, Gray pointer and SRAM clock runs
+on the patched sources. ``make eco-masks`` came after that commit and was run
+on the same layout in the working tree.
+
+==========================  ==============  ==============
+Sign-off figure             Release 1.1     Release 1.2
+==========================  ==============  ==============
+Setup, mode A, SS           +27.1 ps        +26.1 ps
+Setup, mode B, SS           (flow +137.5)   +143.0 ps
+Hold, FF                    +11.4 ps        +11.4 ps
+Power, mode A, TT           70.13 mW        70.15 mW
+Power, mode B, TT           not run         56.3 mW
+Static IR drop              0.91%           0.91%
+Lines / branches covered    98.1% / 97.9%   99.0% / 98.5%
+Mutants, all / control      27/30, 16/20    27/30, 17/20
+==========================  ==============  ==============
+
+Setup in mode A at SS is 1.0 ps below release 1.1's, on the same path
+(``timing_ready`` into ``u_sequencer.timing_word[2]``) with the same data
+delays to the picosecond. Sign-off counts the interface's input delay from
+the core tree's arrival at the registers, and that reference arrived 1.5 ps
+later, at 334.8 ps against 333.3 ps, once the spare flops had joined two leaf
+nets and those nets were routed again. Power in mode B comes from sign-off's
+power check alone, with the ``mode_b`` run as the workload, on the same
+layout. The six surviving mutants are release 1.1's six that the bench does
+not catch (``tests/mutants/README.rst``), and none lies in the ECO's logic;
+mutants planted by hand in it were caught (``prefix_armed`` kept through a
+hold, by the fifth ``dfe`` reset; ``half_stale`` never cleared, by
+``mode_b``). The testbench's runs took 46 s in the record run and 43 s alone
+on a loaded machine, over the 40 s that sign-off aims at.
 
 Not done
 --------

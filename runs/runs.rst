@@ -171,11 +171,65 @@ a core exists.
      - 0
      - 0 (router)
      - worst path into ``timing_valid``
+   * - E1, ECO trial: greater-or-equal prefix end on spares
+     - c99ff4b with changes, set aside
+     - functional ECO
+     - ECO -637.9 / +137.5
+     - -4,981
+     - ECO +15.0
+     - 0
+     - 0 (router)
+     - carry chain 40 to 70 um from the count registers
+   * - E2, ECO trial: armed flag in the decision
+     - c99ff4b with changes, set aside
+     - functional ECO
+     - ECO -48.5 / +137.5
+     - -293
+     - ECO +15.0
+     - 0
+     - 0 (router)
+     - decision path through a spare AO22
+   * - E3, ECO trial: armed flag in reference_symbol's selected bit
+     - c99ff4b with changes, set aside
+     - functional ECO
+     - ECO -33.1 / +137.5
+     - -146
+     - ECO +15.0
+     - 0
+     - 0 (router)
+     - selected REFERENCE bit through a spare detour
+   * - E4, ECO trial: through enable, valid bits gated alone
+     - c99ff4b with changes, set aside
+     - functional ECO
+     - ECO +3.3 / +137.5
+     - 0
+     - ECO +15.0
+     - 0
+     - 0 (router)
+     - two new loads on ``mux_select``
+   * - E5, ECO trial: one ``mux_select`` tap
+     - c99ff4b with changes, set aside
+     - functional ECO
+     - ECO +14.4 / +137.5
+     - 0
+     - ECO +15.0
+     - 0
+     - 0 (router)
+     - core reset into ``window_count``
+   * - E6, functional ECO (release 1.2)
+     - c99ff4b
+     - functional ECO, GDS
+     - ECO +17.1 / +137.5
+     - 0
+     - ECO +14.9
+     - 0
+     - 0 (router)
+     - 19 spares, 54 nets rerouted, no cell added; sign-off +26.1 / +143.0, hold +11.4 (ad18c1d)
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
 first-route, scan-port and first sign-off records in this folder, the power
 grid, score and fraction, closure and final sign-off records, the clock mux
 switching, Gray pointer, placement trial, CI time and release records, the record of
-release 1.1's power and area recovery, and the record of the project's checks on bad
-inputs.
+release 1.1's power and area recovery, the record of release 1.2's functional ECO, and the
+record of the project's checks on bad inputs.

@@ -9,8 +9,8 @@ astoria_tae,exceptions,40
 astoria_tae,hold_slack_ns,0.011427
 astoria_tae,max_delays_ns,0.6
 astoria_tae,period_ns,0.678
-astoria_tae,power_mw,70.1317
-astoria_tae,setup_slack_ns,0.027133
-astoria_tae,synth_cells,71417
-astoria_tae,timed_endpoints,109754
-astoria_tae,wire_length_um,913532
+astoria_tae,power_mw,70.1463
+astoria_tae,setup_slack_ns,0.026127
+astoria_tae,synth_cells,71272
+astoria_tae,timed_endpoints,109782
+astoria_tae,wire_length_um,914171
