@@ -330,3 +330,24 @@ after it, and the clock reports last, at 974. The first try, at commit baf5016,
 failed its unit part (the transform unit test did not compile the new clock
 gate) and its flow part (the floorplan check called the spare flops
 unchained); 4b47a1a mends both.
+
+Release 1.2
+-----------
+
+CI of release 1.2 adds the ECO on release 1.1's routed database after the GDS
+part, runs the routed checks, the floorplan and chain check and the
+equivalence check on the ECO's layout, and runs the sign-off groups and the
+block simulations on the patched sources, which it copies once before the
+parts start. At commit 18a0ca8 its ECO part failed: it ran beside the GDS
+part and both read the flow's stamps, so one make's stamp file vanished under
+the other (``mv: cannot stat 'build/flow/stamps/synth.sha.new'``). Commit
+920dbf6 starts the ECO part after the GDS part, and its CI passed in 1,749 s
+(29.1 minutes) on a clean clone, beside release 1.2's record run.
+
+The CI of commit 69f4a3e, the release commit of 1.2, passed in 1,553 s (25.9
+minutes) on a clean clone with an empty HOME, beside the release run. The
+parts ended at (seconds from the start): unit 198, the ECO's block
+simulations 299, mutants 895, routing with the repair stage 861, GDS 948, the
+ECO 1,229, equivalence of its layout 1,267, the crossing report 1,553 and the
+clock reports 1,536. The ECO part takes about 280 s, most of it the timing
+report on extracted wires.

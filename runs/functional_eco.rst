@@ -300,7 +300,9 @@ simulation, the floorplan and chain check, the clock report at SS, TT and FF,
 the crossing report, the SLVT share, equivalence of the ECO's layout with the
 patched RTL, and the clock mux, reset, burst, Gray pointer and SRAM clock runs
 on the patched sources. ``make eco-masks`` came after that commit and was run
-on the same layout in the working tree.
+on the same layout in the working tree. The clean clone's ECO wrote the same
+DEF as the working tree's, byte for byte (sha256 0c888fe911c3447f...), so the
+stage repeats at its pinned eight threads.
 
 ==========================  ==============  ==============
 Sign-off figure             Release 1.1     Release 1.2

@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Version 1.2 of ``astoria_tae`` is commit 69f4a3e, the commit that records
+release 1.2's sign-off in ``runs/signoff.csv``; its own CI passed in 25.9
+minutes on a clean clone with an empty HOME (``runs/ci_time.rst``). On a clean
+clone of that commit, with ``build/`` a fresh link to an empty folder, ``make
+gds eco eco-gds eco-synth`` built release 1.1's layout from the sources and
+applied the ECO, and then::
+
+    signoff run signoff/astoria_tae_eco1.toml --release -j 8 --out build/signoff/release
+
+ran every check under the release bars, with ``tb/pending`` empty, and ended
+at 02:20 UTC on 2026-12-23 with exit 0 (88 minutes in all, beside the CI run)
+and::
+
+    SIGNOFF PASS astoria_tae: 31 passed; not applicable: antenna, rebuilt, levels
+    figures: ... power_mw=70.146 ... setup_slack_ns=0.026127 hold_slack_ns=0.011427 ...
+
+Its record group passed 17 of 17 against ``runs/signoff.csv``, its frozen
+group 15 of 15 against release 1.1's DEF, and its faults group 6 of 6,
+``release_1_1_rtl`` among them. The group lines, in the order they ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 44 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 78 s
+    PASS  placement    4 of 4 items passed, 87 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  bench        19 of 19 items passed, 102 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  frozen       15 of 15 items passed, 324 s
+    PASS  lvs          7 of 7 items passed, 454 s
+    PASS  crossings    17 of 17 items passed, 509 s
+    PASS  power        7 of 7 items passed, 1174 s
+    PASS  parasitics   3 of 3 items passed, 1319 s
+    PASS  grid         7 of 7 items passed, 1319 s
+    PASS  electrical   19 of 19 items passed, 1319 s
+    PASS  slack        63 of 63 items passed, 1324 s
+    PASS  corners      14 of 14 items passed, 1324 s
+    PASS  macros       7 of 7 items passed, 2093 s
+    PASS  ir           2 of 2 items passed, 2179 s
+    PASS  rtl          7 of 7 items passed, 2293 s
+    PASS  constrained  26 of 26 items passed, 2890 s
+    PASS  clocks       27 of 27 items passed, 2890 s
+    PASS  exceptions   3 of 3 items passed, 2891 s
+    PASS  sdc          36 of 36 items passed, 2891 s
+    PASS  routing      5 of 5 items passed, 3203 s
+    PASS  drc          3 of 3 items passed, 3440 s
+    PASS  gatesim      24 of 24 items passed, 3507 s
+    PASS  mutants      2 of 2 items passed, 3541 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 530 s
+    PASS  record       17 of 17 items passed, 0 s
+
+
 Release 1.1
 -----------
 
