@@ -4,6 +4,7 @@
     "rtl/tae_sync.sv",
     "rtl/tae_reset_sync.sv",
     "rtl/tae_clock_gate.sv",
+    "rtl/tae_ready_gate.sv",
     "rtl/tae_test_clock_mux.sv",
     "rtl/tae_clock_mux.sv",
     "rtl/tae_sram.sv",

@@ -86,6 +86,8 @@ module astoria_tae #(
   // capture
   logic              slot_start;
   logic              half_release;
+  logic [1:0]        half_stale;
+  logic [1:0][8:0]   half_prefix;
   logic              half_release_index;
   logic              capture_write;
   logic              capture_write_half;
@@ -263,6 +265,9 @@ module astoria_tae #(
     .decided_index      (decided_index),
     .half_release       (half_release),
     .half_release_index (half_release_index),
+    .mux_select         (mux_select),
+    .half_stale         (half_stale),
+    .half_prefix        (half_prefix),
     .skipped_count      (skipped_count)
   );
 
@@ -386,6 +391,7 @@ module astoria_tae #(
     .reset                  (core_reset),
     .slot_strobe            (slot_strobe),
     .timing_ready           (timing_ready),
+    .scan_enable            (scan_enable),
     .timing_word            (timing_word),
     .timing_valid           (timing_valid),
     .enable                 (enable),
@@ -398,7 +404,6 @@ module astoria_tae #(
     .window                 (window),
     .timing_gain            (timing_gain),
     .frequency_gain         (frequency_gain),
-    .prefix_lengths         (prefix_lengths),
     .reference_mask         (reference_mask),
     .timing_write_value     (timing_write_value),
     .timing_write           (timing_write),
@@ -418,6 +423,8 @@ module astoria_tae #(
     .half_release           (half_release),
     .half_release_index     (half_release_index),
     .symbol_ready           (symbol_ready),
+    .half_stale             (half_stale),
+    .half_prefix            (half_prefix),
     .symbol_half            (symbol_half),
     .symbol_slot            (symbol_slot),
     .symbol_index           (symbol_index),

@@ -36,6 +36,10 @@ module tae_capture (
   input  logic             half_release,
   input  logic             half_release_index,
 
+  input  logic             mux_select,
+  output logic [1:0]       half_stale,
+  output logic [1:0][8:0]  half_prefix,
+
   output logic [15:0]      skipped_count
 );
 
@@ -79,6 +83,7 @@ module tae_capture (
   logic [63:0]      index_word;
   logic             index_valid;
   logic             index_start;
+  logic             symbol_start;
   logic             symbol_active;
   logic [12:0]      sample_index;
   logic [3:0]       current_index;
@@ -92,7 +97,10 @@ module tae_capture (
   logic             prefix_valid;
   logic             prefix_start;
   logic             prefix_end;
-  logic [8:0]       prefix_length;
+  logic             index_settled;
+  logic             prefix_pending;
+  logic             prefix_latched;
+  logic [8:0]       symbol_prefix;
   logic             reference_symbol;
   logic [3:0]       highest_set;
   logic [8:0]       selected_prefix;
@@ -129,6 +137,8 @@ module tae_capture (
   logic [15:0]      or_antenna0;
   logic [15:0]      or_antenna1;
   logic             fill_done;
+
+  logic             select_seen;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -264,11 +274,15 @@ module tae_capture (
     index_valid <= read_valid && !hold;
   end
 
+  // A dfe hold keeps the symbol's start and count, which go on with the samples read after it. A
+  // start read in the first cycle of a hold is dropped, as it is for the index.
+  assign symbol_start = read_valid && read_start && !hold;
+
   always_ff @(posedge clock) begin
-    if (hold) begin
+    if (reset_local) begin
       symbol_active <= 1'b0;
       sample_index <= '0;
-    end else if (read_valid && read_start) begin
+    end else if (symbol_start) begin
       symbol_active <= 1'b1;
       sample_index <= '0;
     end else if (read_valid && symbol_active && !(&sample_index)) begin
@@ -282,7 +296,7 @@ module tae_capture (
     if (reset_local) begin
       current_index <= 4'd13;
       current_slot <= '0;
-    end else if (read_valid && read_start && !hold) begin
+    end else if (symbol_start) begin
       current_slot <= slot_number;
       if (new_slot)
         current_index <= 4'd0;
@@ -294,11 +308,12 @@ module tae_capture (
     end
   end
 
+  // The window survives a dfe hold too, and counts only the samples read.
   always_ff @(posedge clock) begin
-    if (hold) begin
+    if (reset_local) begin
       window_open <= 1'b0;
       window_count <= '0;
-    end else if (read_valid && read_start && new_slot) begin
+    end else if (symbol_start && new_slot) begin
       window_open <= 1'b0;
     end else if (slot_start_delayed && !symbol_early) begin
       window_open <= 1'b1;
@@ -325,8 +340,28 @@ module tae_capture (
     end
   end
 
+  // The index is settled once the count has passed the strobe window, since no strobe renumbers
+  // the symbol after that. The symbol then latches its index's PREFIX value once, and its one
+  // prefix end compares the count with that value. A PREFIX write therefore applies from the next
+  // symbol of that index whose index settles after it. A dfe hold before the prefix end leaves the
+  // symbol without one, as it has lost samples.
+  assign index_settled = symbol_active && !symbol_early;
+
   always_ff @(posedge clock) begin
-    prefix_length <= selected_prefix;
+    if (hold) begin
+      prefix_pending <= 1'b0;
+      prefix_latched <= 1'b0;
+    end else if (symbol_start) begin
+      prefix_pending <= 1'b1;
+      prefix_latched <= 1'b0;
+    end else if (prefix_pending && index_settled) begin
+      prefix_pending <= 1'b0;
+      prefix_latched <= 1'b1;
+      symbol_prefix <= selected_prefix;
+    end
+  end
+
+  always_ff @(posedge clock) begin
     reference_symbol <= enable && selected_reference;
     highest_reference <= highest_set;
     last_reference <= current_index == highest_reference;
@@ -336,7 +371,7 @@ module tae_capture (
     prefix_word <= index_word;
     prefix_start <= index_start;
     prefix_valid <= index_valid && !hold;
-    prefix_end <= symbol_active && sample_index == {4'd0, prefix_length};
+    prefix_end <= prefix_latched && sample_index == {4'd0, symbol_prefix};
   end
 
   // drop decision and fill
@@ -373,6 +408,26 @@ module tae_capture (
         filling <= 1'b0;
     end
   end
+
+  // A symbol kept before a clock switch sets no channel estimate
+  always_ff @(posedge clock)
+    select_seen <= mux_select;
+
+  always_ff @(posedge clock) begin
+    if (reset_local) begin
+      half_stale <= '0;
+    end else begin
+      if (select_seen != mux_select)
+        half_stale <= 2'b11;
+      if (keep)
+        half_stale[chosen_half] <= 1'b0;
+    end
+  end
+
+  // A kept symbol's prefix goes with its half to the frequency-error pass
+  always_ff @(posedge clock)
+    if (keep)
+      half_prefix[chosen_half] <= symbol_prefix;
 
   // halves held by the engine
   always_ff @(posedge clock) begin

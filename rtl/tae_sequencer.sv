@@ -3,6 +3,7 @@ module tae_sequencer (
   input  logic                reset,
   input  logic                slot_strobe,
   input  logic                timing_ready,
+  input  logic                scan_enable,
   output logic [63:0]         timing_word,
   output logic                timing_valid,
   input  logic                enable,
@@ -15,7 +16,6 @@ module tae_sequencer (
   input  logic [7:0]          window,
   input  logic [3:0]          timing_gain,
   input  logic [3:0]          frequency_gain,
-  input  logic [14*9-1:0]     prefix_lengths,
   input  logic [13:0]         reference_mask,
   input  logic [23:0]         timing_write_value,
   input  logic                timing_write,
@@ -35,6 +35,8 @@ module tae_sequencer (
   output logic                half_release,
   output logic                half_release_index,
   input  logic                symbol_ready,
+  input  logic [1:0]          half_stale,
+  input  logic [1:0][8:0]     half_prefix,
   input  logic                symbol_half,
   input  logic [7:0]          symbol_slot,
   input  logic [3:0]          symbol_index,
@@ -402,7 +404,7 @@ module tae_sequencer (
   always_ff @(posedge clock)
     if (reset_local || switching)
       estimate_valid <= '0;
-    else if (state == PHASE && waiting && correlator_done)
+    else if (state == PHASE && waiting && correlator_done && !half_stale[queue_half[0]])
       estimate_valid[antenna] <= 1'b1;
 
   always_ff @(posedge clock)
@@ -427,12 +429,8 @@ module tae_sequencer (
   logic signed [48:0] phase_re;
   logic signed [48:0] phase_im;
 
-  always_comb begin
-    prefix_selected = '0;
-    for (int l = 0; l < 14; l++)
-      if (queue_index[0] == 4'(l))
-        prefix_selected = prefix_lengths[9 * l +: 9];
-  end
+  // the prefix that the symbol latched when its index settled, carried with its capture half
+  assign prefix_selected = half_prefix[queue_half[0]];
 
   // prefix of the symbol in work and its rotation 16 h L, both settled while the phase passes run
   always_ff @(posedge clock) begin
@@ -675,14 +673,21 @@ module tae_sequencer (
                  next_slot(word_slot, slots_per_frame), frequency_state, timing_state};
 
   // timing word: the presented word stays until taken, the next waits in a one-deep queue,
-  // and a third replaces the queued one. The port's ready selects last, between the two
-  // prepared next words, because it arrives late in the cycle.
+  // and a third replaces the queued one. The port's ready arrives late in the cycle, so it meets
+  // one kept gate only, the word registers' clock gate enable and the valid bit's AND-OR, and
+  // every other term comes from registers. A valid word is always present, so a word formed into
+  // an empty port never meets a transfer.
   logic word_formed;
   logic word_present;
   logic word_queued;
   logic [63:0] queued_word;
   logic [63:0] word_if_taken;
-  logic [63:0] word_if_kept;
+  logic word_fill;
+  logic word_load;
+  logic word_clock;
+  logic valid_if_held;
+  logic valid_taken;
+  logic valid_next;
   logic transfer;
   logic present_next;
   logic replace_event;
@@ -691,20 +696,54 @@ module tae_sequencer (
   assign transfer = timing_valid && timing_ready;
   assign present_next = word_formed || word_queued || (word_present && !transfer);
   assign word_if_taken = word_queued ? queued_word : (word_formed ? word : timing_word);
-  assign word_if_kept = word_formed && !word_present ? word : timing_word;
+  assign word_fill = word_formed && !word_present;
+
+  tae_ready_gate u_word_ready_gate (
+    .ready    (timing_ready),
+    .qualifier(timing_valid),
+    .other    (reset_local || word_fill),
+    .result   (word_load)
+  );
+
+  tae_clock_gate u_word_clock_gate (
+    .clock      (clock),
+    .enable     (word_load),
+    .test_enable(scan_enable),
+    .gated_clock(word_clock)
+  );
+
+  always_ff @(posedge word_clock)
+    if (reset_local)
+      timing_word <= '0;
+    else if (timing_valid)
+      timing_word <= word_if_taken;
+    else
+      timing_word <= word;
+
+  // valid unless the switch gap holds it, and dropped by a transfer that leaves nothing behind
+  assign valid_if_held = !reset_local && !gap_next && (word_formed || word_queued || word_present);
+  assign valid_taken = timing_valid && !word_formed && !word_queued;
+
+  tae_ready_gate #(
+    .INVERT(1'b1)
+  ) u_valid_ready_gate (
+    .ready    (timing_ready),
+    .qualifier(valid_taken),
+    .other    (!valid_if_held),
+    .result   (valid_next)
+  );
+
+  always_ff @(posedge clock)
+    timing_valid <= valid_next;
 
   always_ff @(posedge clock)
     if (reset_local) begin
       word_present <= 1'b0;
       word_queued <= 1'b0;
-      timing_valid <= 1'b0;
-      timing_word <= '0;
       replace_event <= 1'b0;
       replaced_count <= '0;
     end else begin
       word_present <= present_next;
-      timing_valid <= present_next && !gap_next;
-      timing_word <= transfer ? word_if_taken : word_if_kept;
       word_queued <= word_formed ? word_present && (word_queued || !transfer) : word_queued && !transfer;
       replace_event <= word_formed && word_present && word_queued && !transfer;
       replaced_count <= replaced_count + 8'(replace_event);

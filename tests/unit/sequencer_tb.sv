@@ -38,6 +38,7 @@ module sequencer_tb;
   logic [3:0] timing_gain;
   logic [3:0] frequency_gain;
   logic [14*9-1:0] prefix_lengths;
+  logic [1:0][8:0] half_prefix;
   logic [23:0] timing_write_value = '0;
   logic timing_write = 1'b0;
   logic [23:0] frequency_write_value = '0;
@@ -104,6 +105,7 @@ module sequencer_tb;
     .reset                  (reset),
     .slot_strobe            (slot_strobe),
     .timing_ready           (timing_ready),
+    .scan_enable            (1'b0),
     .timing_word            (timing_word),
     .timing_valid           (timing_valid),
     .enable                 (1'b1),
@@ -116,7 +118,6 @@ module sequencer_tb;
     .window                 (8'd64),
     .timing_gain            (timing_gain),
     .frequency_gain         (frequency_gain),
-    .prefix_lengths         (prefix_lengths),
     .reference_mask         (14'h000C),
     .timing_write_value     (timing_write_value),
     .timing_write           (timing_write),
@@ -136,6 +137,8 @@ module sequencer_tb;
     .half_release           (half_release),
     .half_release_index     (half_release_index),
     .symbol_ready           (symbol_ready),
+    .half_stale             (2'b00),
+    .half_prefix            (half_prefix),
     .symbol_half            (symbol_half),
     .symbol_slot            (symbol_slot),
     .symbol_index           (symbol_index),
@@ -432,6 +435,7 @@ module sequencer_tb;
             symbol_half = value[0];
             symbol_slot = value[8:1];
             symbol_index = value[12:9];
+            half_prefix[value[0]] = prefix_lengths[9 * value[12:9] +: 9];
             symbol_or0 = value[29:13];
             symbol_or1 = value[46:30];
           end

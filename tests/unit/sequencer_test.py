@@ -72,7 +72,7 @@ def run_bench(top, sources, folder, plusargs, seed=1):
     build = folder / "verilator"
     runs = [
         ("simulator", [simulator_command(source_list, top, seed)]),
-        ("verilator", [[verilator, "--binary", "--timing", "--assert", "-j", "4", "--top-module", top,
+        ("verilator", [[verilator, "--binary", "--timing", "--assert", "-j", "4", "-Wno-LATCH", "--top-module", top,
                         "-Mdir", str(build), "-o", top] + sources,
                        [str(build / top)] + plusargs]),
     ]
@@ -430,8 +430,9 @@ def main():
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
     write_vectors(folder, arguments.seed)
-    sources = [ROOT / "rtl" / "tae_sync.sv", ROOT / "rtl" / "tae_sequencer.sv",
-               ROOT / "tests" / "unit" / "sequencer_tb.sv"]
+    sources = [ROOT / "rtl" / "tae_sync.sv", ROOT / "rtl" / "tae_clock_gate.sv", ROOT / "rtl" / "tae_ready_gate.sv",
+               ROOT / "tests" / "unit" / "icg_model.v", ROOT / "tests" / "unit" / "ready_gate_models.v",
+               ROOT / "rtl" / "tae_sequencer.sv", ROOT / "tests" / "unit" / "sequencer_tb.sv"]
     return run_bench("sequencer_tb", sources, folder, [])
 
 
