@@ -38,7 +38,7 @@
     "files": ["tb/tb_astoria_tae_pkg.sv", "tb/tb_ring_agent.sv", "tb/tb_astoria_tae.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 33,
+    "seconds": 38,
     "plusargs": ["+test=workload", "+test=mode_b", "+test=offset_bin", "+test=symbol0", "+test=strobe_late",
                  "+test=clock_switch", "+test=core_reset", "+test=dfe_reset", "+test=ring_reset",
                  "+test=ring_collision", "+test=ready_low", "+test=early_path"]

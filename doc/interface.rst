@@ -235,14 +235,19 @@ with 11 samples dropped between them, lies 139 counted samples after it and
 is symbol 0. In release 1.1 the reset cleared the window and the count, so
 such a symbol kept the next index, or 13.
 
-A symbol's prefix ends at the sample whose count from the symbol's start (0
-for the start sample) equals the ``PREFIX`` value of its index held at that
-sample. From release 1.2 each symbol has at most one prefix end, which is its
-decision if it is a reference symbol, and no later sample decides it. A
-symbol that loses samples in a ``dfe`` reset before its prefix ends is
-numbered as usual but never decided, captured or counted as skipped. In
-release 1.1 a ``PREFIX`` write that lengthened the prefix past the count gave
-a second prefix end and decision.
+A symbol's index is settled once its count from the symbol's start (0 for the
+start sample, counting only the samples that the core side reads) has passed
+the strobe window, in the core cycle after the count reaches 144, because no
+strobe can renumber the symbol after that. The settle point lies at most 145
+counted samples after the start. There the symbol takes the ``PREFIX`` value
+of the index that it then holds, once, and its prefix ends at the sample
+whose count equals that value. Every symbol has exactly one prefix end,
+because no prefix is shorter than 288 samples, and a reference symbol is
+decided there. A write to ``PREFIX_l`` therefore applies from the next symbol
+of index ``l`` whose index settles after it, and no write decides a symbol
+twice or leaves it undecided. A symbol that loses samples in a ``dfe`` reset
+before its prefix ends is numbered as usual but never decided, captured or
+counted as skipped.
 
 Timing word
 -----------
@@ -458,15 +463,14 @@ each accepted strobe the slot number advances by one, or returns to 0 where
 the next value would reach the slots per frame. Symbols that are already
 numbered keep their slot number.
 
-``enable``, ``REFERENCE`` and the ``PREFIX`` registers are read at each
-symbol's prefix end (see Slot strobe), where a reference symbol is decided.
-With ``enable`` clear no symbol is captured or skipped. The sequencer reads
-the ``PREFIX`` value of a symbol's index again for its frequency error, when
-the symbol's phase passes run, so software must keep that register unchanged
-while the symbol is in process (see Conflicts). ``clock_select`` takes effect at the next
-accepted strobe (see Clock switch). The prefix registers reset to the mode A
-lengths, and software writes 320 to ``PREFIX_0`` and ``PREFIX_7`` for mode B.
-Prefixes shorter than 288 samples are not supported.
+Each symbol takes its ``PREFIX`` value at its settle point (see Slot strobe),
+and a kept symbol carries that value to its frequency error. ``enable`` and
+``REFERENCE`` are read at each symbol's prefix end, where a reference symbol
+is decided. With ``enable`` clear no symbol is captured or skipped.
+``clock_select`` takes effect at the next accepted strobe (see Clock switch).
+The prefix registers reset to the mode A lengths, and software writes 320 to
+``PREFIX_0`` and ``PREFIX_7`` for mode B (see Conflicts for the order of a
+mode switch). Prefixes shorter than 288 samples are not supported.
 
 Clock switch
 ------------
@@ -608,6 +612,46 @@ Release 1.2 changes four promises of release 1.1, each given in full above:
      - No rule stated
      - A write window that software times from the strobe
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 changes release 1.2's promise for ``PREFIX`` writes, given in full
+under Slot strobe and Conflicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Promise
+     - Release 1.2
+     - Release 2.0
+   * - ``PREFIX`` value that a symbol uses (Slot strobe)
+     - The value held at each sample up to the prefix end, and the value
+       held when the symbol's phase passes run for its frequency error
+     - The value held at the symbol's settle point, for both
+   * - A write that shortens ``PREFIX_l`` below the count of a symbol in its
+       prefix (Conflicts)
+     - The symbol is not decided
+     - The symbol is decided at the prefix that it took
+   * - ``PREFIX`` writes while a symbol is in its prefix or in process
+       (Conflicts)
+     - A write window that software times from the strobe
+     - No rule. A mode switch writes the prefixes after symbol 7 of the last
+       slot in the old mode has settled and before the next strobe.
+
+The promises for ``enable`` and ``REFERENCE`` are those of release 1.2.
+
+Of the testbench's expected outputs, those of the case ``register_writes``
+change with the promise. On release 1.2's case the word for slot 3 carries
+``FO`` 18,835 in place of 18,698 (0D030049930002D4 for 0D0300490A0002D4),
+because slot 2's symbol 7 keeps the 288 that it took before ``PREFIX_7`` was
+lengthened. Slot 3's symbol 7, whose ``PREFIX_7`` is shortened below its
+count, is decided and skipped with both halves held, which forms a word for
+slot 4 (0D040093280005A8) and gives ``STATUS`` 0x0005_0001 in place of
+0x0005_0000. Release 2.0's case places a lengthening and a shortening write
+before a symbol's settle point, between its settle point and its prefix end,
+between its decision and its frequency error, and after its frequency error,
+and the mode switch in the order above.
+
 Test
 ----
 
@@ -649,17 +693,14 @@ Conflicts
      - The select that is passed at edge ``S+1`` is the value held before
        that edge. A write performed at ``S+1`` or later waits for the next
        strobe.
-   * - Writes to ``enable``, ``REFERENCE`` or ``PREFIX`` and a symbol
+   * - Writes to ``enable`` or ``REFERENCE`` and a symbol
      - The value held at the symbol's prefix end applies. A later write never
-       decides the symbol and applies from the next symbol. ``PREFIX`` writes
-       follow the write window below.
-   * - A write to ``PREFIX_l`` while a symbol of index ``l`` is in its
-       prefix or a kept one is in process
-     - Software must not make it (see the write window below). If made, a
-       write that shortens the prefix below the count already reached leaves
-       that symbol without a prefix end, so it is not decided. For a kept
-       symbol, the decision has used the value held at the prefix end, and
-       the frequency error uses the value held when the phase passes run.
+       decides the symbol and applies from the next symbol.
+   * - A write to ``PREFIX_l`` and a symbol of index ``l``
+     - The value held at the symbol's settle point applies, to its prefix end
+       and to its frequency error. A later write applies from the next symbol
+       of index ``l`` whose index settles after it. Software may write at any
+       time, and no write decides a symbol twice or leaves it undecided.
    * - Writes to ``SEQUENCE``, ``DETECT`` or ``LOOP`` during processing
      - The order is free. Each step of the engine uses the value held when
        it runs, so a symbol in process may see the old value in some steps
@@ -690,14 +731,11 @@ Conflicts
    * - Samples during a ``dfe`` or core reset
      - Dropped, as given under Resets.
 
-A kept symbol is in process from its decision until at most 16,384 samples
-later: its fill of 4,096 samples, a wait behind the symbol before it, and its
-own processing, each about 4,900 samples at one butterfly unit. ``PREFIX_l``
-is written only while no symbol of index ``l`` is in its prefix and no kept
-one is in process. For a mode switch, software writes ``PREFIX_0`` and ``PREFIX_7`` together with
-``clock_select`` between 48,000 and 61,000 samples after the strobe that
-starts the last slot in the old mode. Symbol 7 of that slot is then done in
-either mode, and symbol 0 of the next slot is not yet decided.
+For a mode switch, software writes ``PREFIX_0`` and ``PREFIX_7`` after symbol
+7 of the last slot in the old mode has settled and before the strobe that
+starts the first slot in the new mode, together with ``clock_select``.
+Symbol 7 then keeps the old prefix, and symbol 0 of the next slot takes the
+new one.
 
 Rules for the neighbours
 ------------------------

@@ -48,6 +48,9 @@ class Symbol:
         self.phase_time = None
         self.end_time = None
         self.result = None
+        self.prefix = None
+        self.damaged = False
+        self.stale = False
 
 
 class Capture:
@@ -59,6 +62,7 @@ class Capture:
         self.filling = None
         self.fill_position = 0
         self.buffer = None
+        self.history = []
 
     def strobe(self, slot_number):
         # a symbol that began up to 144 samples before the strobe is symbol 0
@@ -82,6 +86,7 @@ class Capture:
                 self.index = min(self.index + 1, LAST_INDEX)
             self.symbol = Symbol(sample_number, self.index)
             self.symbol.slot = registers.slot_number
+            self.history.append(self.symbol)
             self.symbol_sample = 0
 
         if self.strobe_age is not None:
@@ -92,9 +97,14 @@ class Capture:
         if self.symbol is None:
             return events
 
+        # The index is settled once the count has passed the strobe window. The symbol then latches
+        # the PREFIX value of its index, and its one prefix end is where the count equals that value.
         symbol = self.symbol
-        if self.symbol_sample == registers.prefix[symbol.index]:
-            if registers.enable and (registers.reference_mask >> symbol.index) & 1:
+        if self.symbol_sample == STROBE_WINDOW:
+            symbol.prefix = registers.prefix[symbol.index]
+        if symbol.prefix is not None and self.symbol_sample == symbol.prefix:
+            reference = registers.enable and (registers.reference_mask >> symbol.index) & 1
+            if reference and not symbol.damaged:
                 events.append(("decide", symbol))
         if self.filling is symbol:
             self.buffer[:, self.fill_position] = values
@@ -107,6 +117,18 @@ class Capture:
                 events.append(("filled", symbol))
         self.symbol_sample += 1
         return events
+
+    # A dfe reset drops the line. A symbol that loses a sample before its prefix ends is never
+    # decided, and a fill in progress is abandoned.
+    def drop(self):
+        symbol = self.symbol
+        if symbol is not None and (symbol.prefix is None or self.symbol_sample <= symbol.prefix):
+            symbol.damaged = True
+        if self.filling is None:
+            return None
+        symbol = self.filling
+        self.filling = None
+        return symbol
 
     def keep(self, symbol, values):
         self.filling = symbol

@@ -15,7 +15,22 @@ DECISION_ORDER = (0, -1, 1)
 SCORE_LIMIT = (1 << 64) - 1
 CAPTURE_LATENCY = 8
 SWITCH_GAP = 16
+CYCLES_PER_LINE = (12, 6)
 STATUS_REGISTERS = (STATUS, TIMING, FREQUENCY, LAST_DELAY, LAST_ERROR, SLOT)
+
+# kinds of event, each started at the dfe_clk edge that takes its line
+EVENT_WRITE = 1
+EVENT_DFE_RESET = 2
+
+# A ring write is performed a few lines after it is started, and the model applies it before the
+# sample of this line. The cases keep every write well clear of the samples that it affects.
+WRITE_LINES = 4
+
+
+# The RTL drops from the second dfe_clk edge after the fall to the fourth after the rise, which lies
+# inside the interface's bound of the fall to the eighth edge after the rise.
+def dropped_lines(line, cycles):
+    return range(line + 2, line + cycles + 5)
 
 
 class SymbolResult:
@@ -89,14 +104,16 @@ def process_symbol(symbol, registers, store):
             total_re += sum_re
             total_im += sum_im
         paired.append(accumulate)
-        store.values[antenna] = current
-        store.valid[antenna] = True
-    store.slot = symbol.slot
-    store.index = symbol.index
+        if not symbol.stale:
+            store.values[antenna] = current
+            store.valid[antenna] = True
+    if not symbol.stale:
+        store.slot = symbol.slot
+        store.index = symbol.index
     result.paired = paired[0] or paired[1]
     result.phase_sum = (total_re, total_im)
     result.phase = angle(total_re, total_im)
-    result.error = frequency_error(winner, result.phase, registers.prefix[symbol.index], result.paired)
+    result.error = frequency_error(winner, result.phase, symbol.prefix, result.paired)
     return result
 
 
@@ -136,10 +153,21 @@ def timing_word(timing_state, frequency_state, slot_number, hypothesis, processe
 
 
 class Model:
-    def __init__(self, mode, units, writes, ready_low=()):
+    def __init__(self, mode, units, writes, ready_low=(), case_events=(), clock_time_line=False, reset_start=0):
         self.mode = mode
+        self.reset_start = reset_start
         self.units = units
         self.cycles_per_line = 12 if mode == 0 else 6
+        self.clock_time_line = clock_time_line
+        self.timed_writes = {}
+        self.dropped = set()
+        for line, kind, address, data in case_events:
+            if kind == EVENT_WRITE:
+                self.timed_writes.setdefault(line + WRITE_LINES, []).append((address, data))
+            elif kind == EVENT_DFE_RESET:
+                self.dropped.update(dropped_lines(line, data))
+            else:
+                raise ValueError(f"event kind {kind} at line {line}")
         self.registers = Registers()
         for address, data in writes:
             self.registers.write(address, data)
@@ -156,6 +184,7 @@ class Model:
         self.presented = None
         self.queued = None
         self.ready_low = list(ready_low)
+        self.write_log = []
 
     # sequencer events in time order
     def schedule_event(self, time, kind, item):
@@ -253,10 +282,14 @@ class Model:
             return
         registers = self.registers
         registers.slot_number = next_slot(registers.slot_number, registers.slots_per_frame)
+        # a symbol kept before a switching strobe sets no estimate, whenever it is processed
         if registers.clock_select != self.mux_select:
             self.mux_select = registers.clock_select
             self.store.clear()
             self.gap_until = time + SWITCH_GAP
+            for symbol in self.symbols:
+                if symbol.kept and symbol.result is None:
+                    symbol.stale = True
         self.capture.strobe(registers.slot_number)
 
     def decide(self, symbol, time, values):
@@ -276,29 +309,56 @@ class Model:
         self.half_busy_until[symbol.half] = float("inf")
         self.capture.keep(symbol, values)
 
+    # an abandoned fill counts as skipped, frees its half, and ends its slot as a skipped symbol would
+    def drop(self, time):
+        symbol = self.capture.drop()
+        if symbol is None:
+            return
+        registers = self.registers
+        symbol.kept = False
+        registers.skipped = (registers.skipped + 1) & 0xFFFF
+        self.half_busy_until[symbol.half] = time
+        if symbol.last:
+            self.enqueue(EngineItem("word", symbol, time))
+
     def run(self, stream, strobe_lines):
         strobe_lines = sorted(strobe_lines)
         strobe_position = 0
         sample_number = 0
+        time = 0
         for line in range(len(stream)):
-            time = line * self.cycles_per_line
+            if not self.clock_time_line:
+                time = line * self.cycles_per_line
             while strobe_position < len(strobe_lines) and strobe_lines[strobe_position] == line:
                 self.run_events(time)
                 self.strobe(time)
                 strobe_position += 1
-            if not stream.valid[line]:
-                continue
-            values = stream.samples[:, line]
-            events = self.capture.sample(bool(stream.start[line]), values, self.registers, sample_number)
-            for kind, symbol in events:
+            for address, data in self.timed_writes.get(line, ()):
                 self.run_events(time)
-                if kind == "decide":
-                    self.decide(symbol, time, values)
-                elif kind == "filled":
-                    self.enqueue(EngineItem("symbol", symbol, time + CAPTURE_LATENCY))
-            sample_number += 1
+                self.registers.write(address, data)
+                self.write_log.append((line - WRITE_LINES, time, sample_number, address, data))
+            if stream.valid[line] and line in self.dropped:
+                self.run_events(time)
+                self.drop(time)
+            elif stream.valid[line]:
+                self.take(stream, line, time, sample_number)
+                sample_number += 1
+            time += CYCLES_PER_LINE[self.mux_select]
         self.run_events(float("inf"))
         return self
+
+    # The testbench resets the core at the start of line reset_start, which the reset drops, so the
+    # index stays 13. The case's configuration is written again after the reset.
+    def take(self, stream, line, time, sample_number):
+        values = stream.samples[:, line]
+        start = bool(stream.start[line]) and line != self.reset_start
+        events = self.capture.sample(start, values, self.registers, sample_number)
+        for kind, symbol in events:
+            self.run_events(time)
+            if kind == "decide":
+                self.decide(symbol, time, values)
+            elif kind == "filled":
+                self.enqueue(EngineItem("symbol", symbol, time + CAPTURE_LATENCY))
 
     def status(self):
         return [(address, self.registers.read(address)) for address in STATUS_REGISTERS]
@@ -307,6 +367,10 @@ class Model:
 def read_hex(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+
+
+def event_fields(value):
+    return value >> 48, (value >> 40) & 0xFF, (value >> 32) & 0xFF, value & 0xFFFFFFFF
 
 
 def load_case(directory):
@@ -318,10 +382,16 @@ def load_case(directory):
         if config[k] == 0xFFFFFFFF:
             break
         writes.append((config[k], config[k + 1]))
-    return config, stream, strobes, writes
+    events = []
+    if config[5]:
+        events = [event_fields(int(v, 16)) for v in read_hex(os.path.join(directory, "events.hex"))]
+        if len(events) != config[5]:
+            raise ValueError(f"{directory}: {len(events)} events, config says {config[5]}")
+    return config, stream, strobes, writes, events
 
 
 def run_case(directory):
-    config, stream, strobes, writes = load_case(directory)
-    model = Model(config[0], config[4], writes)
+    config, stream, strobes, writes, events = load_case(directory)
+    model = Model(config[0], config[4], writes, case_events=events, clock_time_line=bool(config[6] & 1),
+                  reset_start=config[7])
     return model.run(stream, strobes)

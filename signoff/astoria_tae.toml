@@ -184,3 +184,18 @@ build = "make -o build/flow/4_place.odb cts repair"
 needs = ["build/flow/4_place.odb", "build/flow/final.odb"]
 command = "make -o build/flow/final.odb -W scripts/clock_report.tcl clock-report-route CLOCK_CORNERS=SS"
 says = "clk_hi output registers, latest"
+
+# release 1.2's capture and its PREFIX handling in the sequencer: the bench's writes between a
+# symbol's settle point and its prefix end, and between its decision and its phase pass, where the
+# promises of releases 1.2 and 2.0 differ, fail on it
+[[fault]]
+name = "release_1_2_rtl"
+patch = "tests/faults/release_1_2_rtl.patch"
+fails = "bench:run/test=ring_collision"
+
+# the prefix latched at the symbol's start in place of its settle point: the writes before the
+# settle point and after the phase pass, which both releases treat alike, fail on it
+[[fault]]
+name = "prefix_latched_at_start"
+patch = "tests/faults/prefix_latched_at_start.patch"
+fails = "bench:run/test=ring_collision"

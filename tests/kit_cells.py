@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-CELLS = ["ICGx2_ASAP7_75t_R", "OR2x2_ASAP7_75t_L", "AO22x2_ASAP7_75t_L"]
+CELLS = ["ICGx2_ASAP7_75t_R", "OR2x2_ASAP7_75t_L", "AO22x2_ASAP7_75t_L", "AO21x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R"]
 
 
 def main():
