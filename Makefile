@@ -5,17 +5,11 @@ ROOT := $(CURDIR)
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-# Release 1.2 is release 1.1's layout with a functional ECO in metal only, whose patched sources
-# make eco-sources copies into build/eco/src. The sign-off groups run on the ECO's configuration,
-# and make them first unless ECO_SOURCES_READY is set, as CI does once for all its parts.
-CONFIG := signoff/astoria_tae_eco1.toml
-CONFIG_1_1 := signoff/astoria_tae.toml
-ECO := $(BUILD)/eco
+CONFIG := signoff/astoria_tae.toml
 
 -include tools/tools.mk
-include eco/sources.mk
 
-.PHONY: all model-check cases unit bench coverage mutants mutant-proofs early signoff signoff-1.1 clean
+.PHONY: all model-check cases unit bench coverage mutants mutant-proofs early signoff clean
 
 all: gds handoff
 
@@ -27,10 +21,10 @@ cases:
 	$(PYTHON) -m model.make_cases
 
 # sign-off groups while working; each run gets its own folder
-bench: $(if $(ECO_SOURCES_READY),,eco-sources)
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: $(if $(ECO_SOURCES_READY),,eco-sources)
+mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 # proofs that the mutants which no test catches change no output (tests/mutants)
@@ -43,30 +37,29 @@ mutant-proofs:
 	done; exit $$status
 
 # line and branch coverage of the bench, checked in CI from the RTL freeze on
-coverage: $(if $(ECO_SOURCES_READY),,eco-sources)
+coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
-early: $(if $(ECO_SOURCES_READY),,eco-sources)
+early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off from sources: release 1.1's flow to GDS, the functional ECO of release 1.2 on
-# it, the command on the ECO's configuration, then the project's own checks on the ECO's layout
-# Every part runs even where an earlier one fails, and the target fails if any did. SIGNOFF_ARGS
-# passes options to the command, such as --record or --release.
+# the whole sign-off from sources: the flow to GDS, the command, then the project's own checks on
+# the layout. Every part runs even where an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS passes options to the command, such as --record or --release.
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco eco-gds eco-synth
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
-# release 1.1's own sign-off, on its layout
-signoff-1.1:
-	$(MAKE) --no-print-directory gds
+# the project's checks of the routed layout, which read what the flow has written
+.PHONY: layout-checks
+layout-checks:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_1_1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_1_1 || status=1; \
-	$(MAKE) --no-print-directory check-route scan-test clock-report-route || status=1; \
+	for part in check-route scan-test check-floorplan-route clock-report-route path-classes; do \
+	  $(MAKE) --no-print-directory $$part || status=1; \
+	done; \
 	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) --no-print-directory -f tests/Makefile || status=1; \
 	exit $$status
@@ -88,7 +81,7 @@ CONVERT ?= convert
 export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC
 
-.PHONY: synth floorplan grid place flow check-floorplan placed-image FORCE
+.PHONY: synth floorplan grid place flow check-floorplan check-floorplan-route placed-image FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -126,8 +119,16 @@ $(FLOW)/4_place.odb: $(FLOW)/stamps/place.sha
 	$(call layout_step,flow/place.tcl,$(FLOW)/logs/4_place.log)
 
 check-floorplan: $(FLOW)/4_place.odb
-	FLOORPLAN_DEF=$(FLOW)/4_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check_floorplan' $(FLOW)/logs/check_floorplan.log || tail -n 20 $(FLOW)/logs/check_floorplan.log; exit $$status
+	$(call check_floorplan,$(FLOW)/4_place.def,$(FLOW)/logs/check_floorplan.log)
+
+check-floorplan-route: $(FLOW)/final.odb
+	$(call check_floorplan,$(FLOW)/final.def,$(FLOW)/logs/check_floorplan_route.log)
+
+# $(call check_floorplan,DEF,LOG)
+define check_floorplan
+	FLOORPLAN_DEF=$(1) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(2) || tail -n 20 $(2); exit $$status
+endef
 
 # The layout is drawn large enough for every cell to show, then scaled down, which keeps the
 # picture small.
@@ -196,7 +197,7 @@ route: $(FLOW)/6_route.odb
 repair: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
-$(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
+$(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/decaps.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
 $(FLOW)/stamps/route.sha: $(FLOW)/5_cts.odb flow/route.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
 $(FLOW)/stamps/eco.sha: $(FLOW)/6_route.odb flow/eco.tcl $(ROUTED_REPAIR_SCRIPT) $(FLOW_CONSTRAINTS) \
   $(POST_SDC_FILES) $(POST_COMMON)
@@ -232,8 +233,7 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES = $(foreach entry,$(POST_SDC),$(firstword $(subst =, ,$(entry))))
 HANDOFF_THREADS ?= 4
-# release 1.2 hands off the ECO's layout
-HANDOFF_SOURCE = $(ECO)
+HANDOFF_SOURCE = $(FLOW)
 
 .PHONY: handoff
 handoff: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v
@@ -313,119 +313,8 @@ scan-test: $(FLOW)/final.v
 clean:
 	rm -rf $(BUILD)/*
 
-# functional ECO of release 1.2
-# A copy of release 1.1's routed database as make gds builds it is edited in metal only. The edit
-# script connects spare cells and ties the gates that lose their function, the nets that only lost
-# pins keep their wire less the branches to those pins, and the other touched nets are routed
-# alone, with every other wire held, and spliced in. No cell is added, moved or resized.
-ECO_SIGNAL_LAYERS := M2-M5
-ECO_HELD_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9
-ECO_THREADS := 8
-TECH_LEF = $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
-
-.PHONY: eco eco-synth eco-gds eco-checks equivalence-eco
-
-eco: $(ECO)/final.odb $(ECO)/final.v
-eco-synth: $(ECO)/1_synth.v
-eco-gds: $(ECO)/final.gds
-
-$(ECO)/stamps/%.sha: FORCE
-	@mkdir -p $(@D)
-	@{ echo 'BUTTERFLY_UNITS=$(BUTTERFLY_UNITS) $(ECO_SIGNAL_LAYERS) $(ECO_THREADS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO)/stamps/synth.sha: $(ECO_SRC)/inputs.sha $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl
-$(ECO)/stamps/edit.sha: $(FLOW)/final.odb $(FLOW)/scan_chains.txt eco/functional_eco.tcl
-$(ECO)/stamps/route.sha: $(ECO)/edited.def eco/trim_def.py eco/route_touched.tcl eco/splice_def.py \
-  eco/compare_wiring.py flow/settings.tcl
-$(ECO)/stamps/report.sha: $(ECO)/final.odb eco/report.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
-$(ECO)/stamps/gds.sha: $(ECO)/final.def flow/merge_gds.py
-
-# the patched RTL, synthesized as release 1.1's was, for the equivalence check
-$(ECO)/1_synth.v: $(ECO)/stamps/synth.sha
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	printf '%s\n' $(addprefix $(ECO_SRC)/,$(FLOW_RTL)) > $(ECO)/rtl.f
-	$(call synthesize,$(ECO)/rtl.f,$(firstword $(FLOW_SDC_FILES)),$@,$(ECO)/reports,BUTTERFLY_UNITS $(BUTTERFLY_UNITS),$(ECO)/logs/1_synth.log)
-
-# the netlist edit
-$(ECO)/edited.def: $(ECO)/stamps/edit.sha
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	ECO_START_DB=$(FLOW)/final.odb ECO_START_CHAINS=$(FLOW)/scan_chains.txt ECO_OUT=$(ECO) \
-	  $(call layout_step,eco/functional_eco.tcl,$(ECO)/logs/1_edit.log)
-	@grep '^functional_eco' $(ECO)/logs/1_edit.log
-
-# trim, route and splice, then the database read back from the spliced DEF
-$(ECO)/final.def: $(ECO)/stamps/route.sha
-	@mkdir -p $(ECO)/reports $(ECO)/route
-	$(PYTHON) eco/trim_def.py $(ECO)/edited.def $(ECO)/trimmed_nets.txt $(ECO)/pins_lost.txt \
-	  $(ECO)/pins_kept.txt $(TECH_LEF) $(ECO)/trimmed.def --report $(ECO)/reports/2_trim.txt > /dev/null
-	ECO_DEF=$(ECO)/trimmed.def ECO_NETS=$(ECO)/routed_nets.txt ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) \
-	  ECO_OUT=$(ECO)/route ECO_THREADS=$(ECO_THREADS) $(call layout_step,eco/route_touched.tcl,$(ECO)/logs/2_route.log)
-	@tail -n 1 $(ECO)/logs/2_route.log
-	$(PYTHON) eco/splice_def.py --edited $(ECO)/trimmed.def --routing $(ECO)/route/touched_routing.def \
-	  --nets $(ECO)/routed_nets.txt --output $(ECO)/spliced.def
-	cat $(ECO)/routed_nets.txt $(ECO)/trimmed_nets.txt > $(ECO)/changed_nets.txt
-	$(PYTHON) eco/compare_wiring.py --before $(FLOW)/final.def --after $(ECO)/spliced.def \
-	  --nets $(ECO)/changed_nets.txt --lef $(TECH_LEF) --held $(ECO_HELD_LAYERS) --report $(ECO)/reports/2_masks.txt
-	mv $(ECO)/spliced.def $@
-
-$(ECO)/final.odb: $(ECO)/final.def
-	ECO_READ_BACK=$(ECO)/final.def ECO_OUT=$(ECO) $(call layout_step,eco/route_touched.tcl,$(ECO)/logs/3_read_back.log)
-
-# timing on extracted wires, the netlist and the SPEF
-$(ECO)/final.v $(ECO)/final.spef: $(ECO)/stamps/report.sha
-	FLOW_RESULTS=$(ECO) FLOW_SDC='$(POST_SDC)' \
-	  ECO_ROUTER_VIOLATIONS=$$(sed -n 's/^router violations //p' $(ECO)/route/route_summary.txt) \
-	  $(call layout_step,eco/report.tcl,$(ECO)/logs/4_report.log)
-	@cat $(ECO)/reports/8_eco_summary.txt $(ECO)/reports/8_eco_timing.txt
-
-$(ECO)/final.gds: $(ECO)/stamps/gds.sha
-	$(KLAYOUT_PYTHON) flow/merge_gds.py $(ECO)/final.def $@ > $(ECO)/logs/5_gds.log 2>&1 \
-	  || { tail -n 20 $(ECO)/logs/5_gds.log; exit 1; }
-	@tail -n 1 $(ECO)/logs/5_gds.log
-
-# equivalence of the ECO's layout with the patched RTL
-equivalence-eco: EQUIV_RENAME = $(ECO)/register_names.txt
-equivalence-eco:
-	@$(call equivalence,$(ECO)/final.odb,$(ECO)/1_synth_stages,$(BUILD)/equivalence/eco,$(addprefix $(ECO_SRC)/,$(filter %.sv,$(FLOW_RTL))),$(ECO_SRC)/rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
-
-# the project's checks on the ECO's layout and sources
-# Like the checks of the flow's layout, each reads what make eco has written and builds nothing.
-.PHONY: eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-masks eco-tests
-
-eco-check-route:
-	$(PYTHON) scripts/check_route.py --summary $(ECO)/reports/8_eco_summary.txt \
-	  --timing $(ECO)/reports/8_eco_timing.txt --pending tb/pending
-
-eco-scan-test:
-	$(MAKE) --no-print-directory -f tests/scan/Makefile FLOW=$(abspath $(ECO)) BUILD=$(abspath $(BUILD))/tests/eco_scan
-
-eco-floorplan:
-	FLOORPLAN_DEF=$(ECO)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check_floorplan' $(ECO)/logs/check_floorplan.log || tail -n 20 $(ECO)/logs/check_floorplan.log; exit $$status
-
-eco-clock-report:
-	$(MAKE) --no-print-directory FLOW=$(ECO) -o $(ECO)/final.odb clock-report-route
-
-eco-crossings:
-	$(MAKE) --no-print-directory LAYOUT_DB=$(ECO)/final.odb REPORTS=$(ECO)/reports gray-report vt-share
-
-eco-tests:
-	$(MAKE) --no-print-directory -f tests/Makefile DESIGN_JSON=$(ROOT)/eco/design.json TESTS_BUILD=$(abspath $(BUILD))/tests/eco
-
-# The masks by merged geometry: M1 is drawn again only inside the cells' pins, so it stays as
-# release 1.1's with V5 to M9, which sign-off holds by shape.
-ECO_SAME_MASKS := M1 V5 M6 V6 M7 V7 M8 V8 M9
-eco-masks:
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(FLOW)/final.gds $(ECO)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --same $(ECO_SAME_MASKS) | tee $(ECO)/reports/masks_gds.txt
-
-eco-checks: $(ECO)/final.gds $(ECO)/final.v $(ECO)/1_synth.v
-	@status=0; \
-	for part in eco-check-route eco-scan-test eco-floorplan eco-clock-report eco-crossings eco-masks equivalence-eco eco-tests; do \
-	  $(MAKE) --no-print-directory $$part || status=1; \
-	done; \
-	exit $$status
+# metal-only ECOs on the routed database
+include eco/eco.mk
 
 # continuous integration, the README's test command
 # make ci runs the parts listed in ci.mk side by side. The flow runs through routing and the GDS,

@@ -13,7 +13,7 @@ CI_EQUIV_THREADS ?= 3
 # sign-off groups and simulations are done, the equivalence proof (3).
 # The sign-off targets pass CONFIG right after "run", so the core count travels with it.
 CI_SIGNOFF = CONFIG='$(CONFIG) -j $(CI_SIGNOFF_CORES)'
-CI_ROUTED = LAYOUT_DB=$(ECO)/final.odb REPORTS=$(ECO)/reports
+CI_ROUTED = LAYOUT_DB=$(FLOW)/final.odb
 
 ci_model-check := model-check
 ci_bench := bench $(CI_SIGNOFF)
@@ -24,27 +24,22 @@ ci_flow := flow
 ci_route := repair
 ci_early := early $(CI_SIGNOFF)
 ci_gds := gds
-ci_eco := eco eco-gds eco-synth
-ci_equivalence := equivalence-eco EQUIV_THREADS=$(CI_EQUIV_THREADS)
-ci_check-route := eco-check-route
-ci_scan-test := eco-scan-test
-ci_floorplan := eco-floorplan
-ci_clock-report-route := eco-clock-report
+ci_equivalence := equivalence $(CI_ROUTED) EQUIV_THREADS=$(CI_EQUIV_THREADS)
+ci_check-route := check-route
+ci_scan-test := scan-test
+ci_floorplan := check-floorplan-route
+ci_clock-report-route := clock-report-route
 ci_gray-report := gray-report $(CI_ROUTED)
 ci_vt-share := vt-share $(CI_ROUTED)
-ci_eco-tests := eco-tests
 
-# The routed checks read the ECO's layout of release 1.2, made on release 1.1's routed database.
-CI_PARTS := model-check bench coverage mutants unit eco-tests flow route early equivalence \
-  gds eco check-route scan-test floorplan clock-report-route gray-report vt-share
+CI_PARTS := model-check bench coverage mutants unit flow route early equivalence \
+  gds check-route scan-test floorplan clock-report-route gray-report vt-share
 
 .PHONY: ci ci-parts ci-layout ci-crossings ci-others ci-signoff-groups ci-simulations $(addprefix ci-,$(CI_PARTS))
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
 	@status=0; \
-	$(MAKE) --no-print-directory eco-sources > $(CI_LOGS)/eco-sources.log 2>&1 \
-	  || { tail -n 40 $(CI_LOGS)/eco-sources.log; echo "ci: eco-sources FAILED"; exit 1; }; \
 	$(MAKE) --no-print-directory --keep-going --jobs=5 --output-sync=line ci-parts || status=1; \
 	echo "ci: part, start and end in seconds from the start, result"; \
 	start=$$(cat $(CI_LOGS)/start); \
@@ -60,28 +55,25 @@ ci:
 	exit $$status
 
 ci-parts: ci-layout ci-crossings ci-early ci-others
-ci-layout: ci-flow .WAIT ci-route .WAIT ci-gds .WAIT ci-eco .WAIT ci-check-route .WAIT ci-scan-test \
+ci-layout: ci-flow .WAIT ci-route .WAIT ci-gds .WAIT ci-check-route .WAIT ci-scan-test \
   .WAIT ci-floorplan .WAIT ci-clock-report-route
 ci-crossings: ci-gray-report .WAIT ci-vt-share
 ci-others: ci-signoff-groups ci-simulations .WAIT ci-equivalence
 ci-signoff-groups: ci-bench .WAIT ci-coverage .WAIT ci-mutants
-ci-simulations: ci-model-check .WAIT ci-unit .WAIT ci-eco-tests
+ci-simulations: ci-model-check .WAIT ci-unit
 
 ci-route ci-early: ci-flow
 ci-gds: ci-route
-ci-eco: ci-gds
 ci-equivalence ci-check-route ci-scan-test ci-floorplan ci-clock-report-route ci-gray-report ci-vt-share: \
-  ci-eco
+  ci-route
 
 # Every part runs serially inside, so that a stage's own threads are all it takes. Only the parts of
 # ci-layout read the flow's stamps, which each make rewrites, and Python writes no byte code, which
-# parts side by side would share. The ECO's sources are made once before the parts, which then take
-# them as they are.
+# parts side by side would share. The parts that read the routed layout name it and build nothing.
 $(addprefix ci-,$(CI_PARTS)): ci-%:
 	@echo "ci: $* started"
 	@first=$$(date +%s); \
-	PYTHONDONTWRITEBYTECODE=1 $(MAKE) --no-print-directory --jobs=1 $(ci_$*) ECO_SOURCES_READY=1 \
-	  -o $(ECO_SRC)/inputs.sha > $(CI_LOGS)/$*.log 2>&1; \
+	PYTHONDONTWRITEBYTECODE=1 $(MAKE) --no-print-directory --jobs=1 $(ci_$*) > $(CI_LOGS)/$*.log 2>&1; \
 	status=$$?; \
 	echo "$$first $$(date +%s) $$( [ $$status -eq 0 ] && echo passed || echo "FAILED (exit $$status)")" \
 	  > $(CI_LOGS)/$*.time; \

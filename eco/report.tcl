@@ -10,7 +10,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_corners 8_eco $modes
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $results/final.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells $tap_cell] $results/final.v
 
 # the new logic's own paths
 set new_paths $reports/8_eco_new_paths.txt

@@ -138,11 +138,34 @@ foreach bterm [$block getBTerms] {
   $register setLocation [expr {$core_ux - 4 * [[$register getMaster] getWidth]}] [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend output_registers $register
 }
+
+# The word registers keep their clock gate, which leaves the tree in their stead and goes to their
+# centre. The branch then drives the gate and the other registers.
+set output_register_pins {}
 set output_clock_pins {}
+set output_gates {}
 foreach register [lsort -unique $output_registers] {
   set pin [$register findITerm CLK]
-  $pin disconnect
-  lappend output_clock_pins $pin
+  lappend output_register_pins $pin
+  set driver [[net_driver [$pin getNet]] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    if {[lsearch -exact $output_gates $driver] < 0} {
+      lappend output_gates $driver
+    }
+  } else {
+    $pin disconnect
+    lappend output_clock_pins $pin
+  }
+}
+foreach gate $output_gates {
+  [$gate findITerm CLK] disconnect
+  set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  set xs [lmap register $registers {lindex [centre $register] 0}]
+  set ys [lmap register $registers {lindex [centre $register] 1}]
+  $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - 8 * [[$gate getMaster] getWidth]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 detailed_placement
 
@@ -301,13 +324,19 @@ foreach iterm [$mux_output getITerms] {
 if {$root_driver eq ""} {
   error "cts: no root driver on [$mux_output getName]"
 }
-set sram_feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] sram_clock_feeder]
-$sram_feeder setLocation {*}[centre $root_driver]
-$sram_feeder setPlacementStatus PLACED
-[input_pin $sram_feeder] connect [[output_pin $root_driver] getNet]
-set sram_feeder_net [odb::dbNet_create $block sram_clock_feeder_net]
-$sram_feeder_net setSigType CLOCK
-[output_pin $sram_feeder] connect $sram_feeder_net
+proc sram_feeder {name} {
+  global block db root_driver
+  set feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+  $feeder setLocation {*}[centre $root_driver]
+  $feeder setPlacementStatus PLACED
+  [input_pin $feeder] connect [[output_pin $root_driver] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [output_pin $feeder] connect $net
+  return $feeder
+}
+set sram_feeder [sram_feeder sram_clock_feeder]
+set sram_feeder_net [[output_pin $sram_feeder] getNet]
 
 set timing_scene [lindex $modes 0]_SS
 set offset_scene [lindex $modes 0]_FF
@@ -332,7 +361,7 @@ detailed_placement
 # the tap drives the long one to its gate. Past the relay distance a relay buffer halfway along
 # splits that wire, whose delay grows with the square of its length.
 set relay_distance 80.0
-set relay_master BUFx12f_ASAP7_75t_SL
+set relay_master BUFx16f_ASAP7_75t_SL
 set sram_relays [dict create]
 proc place_tap {entry net} {
   global block db relay_distance relay_master sram_relays hand_clock_cells
@@ -374,12 +403,28 @@ proc place_tap {entry net} {
   }
 }
 
-# returns the smallest offset at FF over the macros
+# Each tap starts at the smallest size and grows one size a round while its macro's offset is under
+# the minimum, so that only the macros far from the root, which need it, load the feeder with a
+# large tap. Past the largest tap the macro's tap moves to a second feeder beside the first, which
+# carries only such taps and so switches faster, and then the macro's own gate grows, since at FF
+# it drives the 25 fF clock pin with the branch's slowest edge. Returns the smallest offset at FF
+# over the macros.
+set sram_steps [concat [lmap master $clock_buffers {list tap $master}] {{feed far}} \
+  [lmap size {x5 x6p67DC x8DC} {list gate ICG${size}_ASAP7_75t_SL}]]
+set sram_far_feeder ""
+proc sram_far_net {} {
+  global sram_far_feeder hand_clock_cells
+  if {$sram_far_feeder eq ""} {
+    set sram_far_feeder [sram_feeder sram_clock_far_feeder]
+    lappend hand_clock_cells $sram_far_feeder
+  }
+  return [[output_pin $sram_far_feeder] getNet]
+}
 proc tune_sram_taps {sram_taps} {
-  global offset_scene clock_buffers db sram_offset_min sram_feeder_net
+  global offset_scene clock_buffers db sram_offset_min sram_feeder_net sram_gate_master sram_steps
+  global sram_far_feeder hand_clock_cells
   estimate_parasitics -placement
   set earliest {}
-  set feeds {}
   set clock_pins {}
   foreach entry $sram_taps {
     lassign $entry macro gate tap
@@ -387,61 +432,64 @@ proc tune_sram_taps {sram_taps} {
     lappend earliest [tcl::mathfunc::min {*}[lmap register $registers {
       late_rise_arrival [pin_name [$register findITerm CLK]] $offset_scene
     }]]
-    lappend feeds [list $sram_feeder_net]
     lappend clock_pins [pin_name [$macro findITerm clk]]
+    place_tap $entry $sram_feeder_net
+    $tap swapMaster [$db findMaster [lindex $clock_buffers 0]]
+    $gate swapMaster [$db findMaster $sram_gate_master]
   }
-  set best [lmap entry $sram_taps {list -1e9 "" ""}]
-  set depth [tcl::mathfunc::max {*}[lmap feed $feeds {llength $feed}]]
-  for {set level 0} {$level < $depth} {incr level} {
-    foreach entry $sram_taps feed $feeds {
-      place_tap $entry [lindex $feed [expr {min($level, [llength $feed] - 1)}]]
-    }
-    foreach master $clock_buffers {
-      foreach entry $sram_taps {
-        [lindex $entry 2] swapMaster [$db findMaster $master]
-      }
-      estimate_parasitics -placement
-      set i 0
-      foreach pin $clock_pins aim $earliest feed $feeds {
-        set offset [expr {$aim - [late_rise_arrival $pin $offset_scene]}]
-        set held [lindex $best $i 0]
-        # the smallest offset at or above the minimum, or else the largest
-        if {($offset >= $sram_offset_min && ($held < $sram_offset_min || $offset < $held))
-            || ($held < $sram_offset_min && $offset > $held)} {
-          lset best $i [list $offset $master [lindex $feed [expr {min($level, [llength $feed] - 1)}]]]
+  set steps [lmap entry $sram_taps {expr 0}]
+  while {1} {
+    estimate_parasitics -placement
+    set offsets [lmap pin $clock_pins aim $earliest {expr {$aim - [late_rise_arrival $pin $offset_scene]}}]
+    set grown 0
+    foreach entry $sram_taps offset $offsets step $steps i [lsearch -all $steps *] {
+      if {$offset < $sram_offset_min && $step + 1 < [llength $sram_steps]} {
+        lset steps $i [incr step]
+        lassign [lindex $sram_steps $step] part master
+        switch $part {
+          tap {[lindex $entry 2] swapMaster [$db findMaster $master]}
+          feed {place_tap $entry [sram_far_net]}
+          gate {[lindex $entry 1] swapMaster [$db findMaster $master]}
         }
-        incr i
+        incr grown
       }
     }
-    if {[tcl::mathfunc::min {*}[lmap choice $best {lindex $choice 0}]] >= $sram_offset_min} {
+    if {!$grown} {
       break
     }
   }
-  foreach entry $sram_taps choice $best {
-    place_tap $entry [lindex $choice 2]
-    [lindex $entry 2] swapMaster [$db findMaster [lindex $choice 1]]
-    puts [format "cts: %s offset %.1f ps at FF, tap %s on %s" [[lindex $entry 0] getName] \
-      [lindex $choice 0] [lindex $choice 1] [[lindex $choice 2] getName]]
+  # a second feeder that no tap kept goes again
+  if {$sram_far_feeder ne "" && [llength [[[output_pin $sram_far_feeder] getNet] getITerms]] == 1} {
+    set net [[output_pin $sram_far_feeder] getNet]
+    set i [lsearch -exact $hand_clock_cells $sram_far_feeder]
+    set hand_clock_cells [lreplace $hand_clock_cells $i $i]
+    odb::dbInst_destroy $sram_far_feeder
+    odb::dbNet_destroy $net
+    set sram_far_feeder ""
+  }
+  foreach entry $sram_taps offset $offsets {
+    set feed [[[net_driver [[input_pin [lindex $entry 2]] getNet]] getInst] getName]
+    puts [format "cts: %s offset %.1f ps at FF, tap %s from %s, gate %s" [[lindex $entry 0] getName] $offset \
+      [[[lindex $entry 2] getMaster] getName] $feed [[[lindex $entry 1] getMaster] getName]]
   }
   detailed_placement
   estimate_parasitics -placement
-  return [tcl::mathfunc::min {*}[lmap choice $best {lindex $choice 0}]]
+  return [tcl::mathfunc::min {*}$offsets]
 }
 set sram_offset [tune_sram_taps $sram_taps]
 
 # early branch for the output registers
 # A feeder buffer beside a driver of the core tree sends the clock across the core to a trunk
-# buffer beside the output registers, which drives one buffer for each group of at most 32 of
-# them along the edge. The feeder sits on the latest net of the tree for which the registers still
-# arrive within the early target at the slow corner, tried from the latest down. The branch aims a
-# few ps inside the 290 ps budget, since the timing repair that follows moves arrivals a little.
+# beside the output registers, which drives one buffer for each group of at most 32 of them along
+# the edge. Where the word registers have their clock gate, the gate is the trunk of their groups,
+# so that the gate costs the branch no stage. The feeder sits on the latest net of the tree for
+# which the registers still arrive within the early target at the slow corner, tried from the
+# latest down. The branch aims a few ps inside the 290 ps budget, since the timing repair that
+# follows moves arrivals a little.
 set output_target 285
 set feeder_master BUFx16f_ASAP7_75t_SL
 set trunk_master BUFx12f_ASAP7_75t_SL
 set group_master BUFx8_ASAP7_75t_SL
-set output_clock_pins [lsort -command {apply {{a b} {
-  expr {[lindex [centre [$a getInst]] 1] - [lindex [centre [$b getInst]] 1]}
-}}} $output_clock_pins]
 proc place_at_centre {inst pins} {
   set xs [lmap pin $pins {lindex [centre [$pin getInst]] 0}]
   set ys [lmap pin $pins {lindex [centre [$pin getInst]] 1}]
@@ -453,32 +501,64 @@ set feeder [odb::dbInst_create $block [$db findMaster $feeder_master] output_clo
 set feeder_net [odb::dbNet_create $block output_clock_feeder_net]
 $feeder_net setSigType CLOCK
 [$feeder findITerm Y] connect $feeder_net
-set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] output_clock_trunk]
-set trunk_net [odb::dbNet_create $block output_clock_trunk_net]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $feeder_net
-[$trunk findITerm Y] connect $trunk_net
-place_at_centre $trunk $output_clock_pins
+if {[llength $output_gates] == 1} {
+  set trunk [lindex $output_gates 0]
+  set trunk_net $feeder_net
+  set trunk_masters [lmap size {x2 x3 x4 x5 x6p67DC x8DC} {string cat ICG $size _ASAP7_75t_SL}]
+  $trunk swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  place_at_centre $trunk [lmap iterm [[[$trunk findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+} elseif {![llength $output_gates]} {
+  set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] output_clock_trunk]
+  set trunk_net [odb::dbNet_create $block output_clock_trunk_net]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $feeder_net
+  [$trunk findITerm Y] connect $trunk_net
+  set trunk_masters $clock_buffers
+  place_at_centre $trunk $output_register_pins
+} else {
+  error "cts: the output registers hang on [llength $output_gates] clock gates, one at most is planned"
+}
 lappend hand_clock_cells $feeder $trunk
-set group 0
 # The registers are shared evenly among the groups, so that the group buffers carry equal loads
-# and the branch's registers arrive together: a group of one, ahead of the rest, would take the
-# setup of an input path into the early registers.
-set group_count [expr {([llength $output_clock_pins] + 31) / 32}]
-set group_size [expr {([llength $output_clock_pins] + $group_count - 1) / $group_count}]
-for {set i 0} {$i < [llength $output_clock_pins]} {incr i $group_size} {
-  set pins [lrange $output_clock_pins $i [expr {$i + $group_size - 1}]]
-  set buffer [odb::dbInst_create $block [$db findMaster $group_master] output_clock_$group]
-  set net [odb::dbNet_create $block output_clock_${group}_net]
-  $net setSigType CLOCK
-  place_at_centre $buffer $pins
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
+# and arrive together. The valid register, on its own buffer from the feeder, then arrives a gate
+# delay ahead of the word registers, after the gate's clock pin, where the gate's enable is
+# captured.
+set early_buffers 0
+proc clock_groups {pins source_net prefix} {
+  global db group_master hand_clock_cells early_buffers
+  set pins [lsort -command {apply {{a b} {
+    expr {[lindex [centre [$a getInst]] 1] - [lindex [centre [$b getInst]] 1]}
+  }}} $pins]
+  set groups [expr {([llength $pins] + 31) / 32}]
+  set group_size [expr {([llength $pins] + $groups - 1) / $groups}]
+  set group 0
+  for {set i 0} {$i < [llength $pins]} {incr i $group_size} {
+    set members [lrange $pins $i [expr {$i + $group_size - 1}]]
+    set buffer [odb::dbInst_create [ord::get_db_block] [$db findMaster $group_master] ${prefix}_$group]
+    set net [odb::dbNet_create [ord::get_db_block] ${prefix}_${group}_net]
+    $net setSigType CLOCK
+    place_at_centre $buffer $members
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $members {
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend hand_clock_cells $buffer
+    incr group
+    incr early_buffers
   }
-  lappend hand_clock_cells $buffer
-  incr group
+}
+if {[llength $output_clock_pins]} {
+  clock_groups $output_clock_pins $trunk_net output_clock
+}
+foreach gate $output_gates {
+  [$gate findITerm CLK] connect $feeder_net
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set pins [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  clock_groups $pins $gated_net "[$gate getName].output_clock"
 }
 detailed_placement
 
@@ -506,14 +586,14 @@ while {[llength $level]} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      if {[$iterm isInputSignal] && [is_repeater $inst] && [lsearch -exact $hand_clock_cells $inst] < 0} {
         lappend next [[output_pin $inst] getNet]
       }
     }
   }
   set level $next
 }
-set output_names [lmap pin $output_clock_pins {pin_name $pin}]
+set output_names [lmap pin $output_register_pins {pin_name $pin}]
 set tap ""
 set trials 0
 set ceiling $output_target
@@ -537,12 +617,15 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   [$feeder findITerm A] disconnect
 }
 # the trunk's size then sets the branch as late as the target allows
+# or, where none reaches the target, as early as it can
 set trunk_choice [list [[$trunk getMaster] getName] $latest]
-foreach master $clock_buffers {
+foreach master $trunk_masters {
   $trunk swapMaster [$db findMaster $master]
   estimate_parasitics -placement
   set arrival [tcl::mathfunc::max {*}[lmap name $output_names {late_rise_arrival $name $timing_scene}]]
-  if {$arrival <= $output_target && ($arrival > [lindex $trunk_choice 1] || [lindex $trunk_choice 1] > $output_target)} {
+  set held [lindex $trunk_choice 1]
+  if {($arrival <= $output_target && ($arrival > $held || $held > $output_target))
+      || ($held > $output_target && $arrival < $held)} {
     set trunk_choice [list $master $arrival]
   }
 }
@@ -569,22 +652,74 @@ foreach entry $sram_taps {
 foreach relay [dict values $sram_relays] {
   $relay setDoNotTouch 1
 }
+
 puts [format "cts: %d SRAM clock gates tapped early, smallest offset %.1f ps at FF (minimum %.1f)" \
   [llength $sram_taps] $sram_offset $sram_offset_min]
 if {$sram_offset < $sram_offset_min} {
   puts "cts: warning: an SRAM clock offset is below its minimum"
 }
-puts [format "cts: %d output registers on %d early buffers from %s, latest at %.1f ps after %d trials" \
-  [llength $output_clock_pins] $group [$tap getName] $latest $trials]
+puts [format "cts: %d output registers, %d behind %d clock gates, on %d early buffers from %s, latest at %.1f ps after %d trials" \
+  [llength $output_register_pins] [expr {[llength $output_register_pins] - [llength $output_clock_pins]}] \
+  [llength $output_gates] $early_buffers [$tap getName] $latest $trials]
 
 # timing repair behind the tree
 set hold_margin 15.0
 set modes [reread_constraints]
 estimate_parasitics -placement
+# Where a far macro's largest tap and gate still leave the hold at its inputs under the aim at FF,
+# its pin-side registers take their clock one buffer later, from a buffer on their leaf net that
+# drives them alone. The aim is the margin that the hold repairs keep, 15 ps, and 3 ps for the
+# estimate.
+set delay_master BUFx4_ASAP7_75t_SL
+set sram_hold_aim 15.0
+proc sram_hold_slack {macro} {
+  set worst 1e9
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [pin_name $iterm]] slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set delayed_registers 0
+foreach entry $sram_taps {
+  set macro [lindex $entry 0]
+  if {[sram_hold_slack $macro] >= $sram_hold_aim} {
+    continue
+  }
+  set leaves [dict create]
+  foreach register [sram_registers $macro] {
+    set pin [$register findITerm CLK]
+    if {![string match *.register_delay_net* [[$pin getNet] getName]]} {
+      dict lappend leaves [[$pin getNet] getName] [pin_name $pin]
+      incr delayed_registers
+    }
+  }
+  set delays {}
+  dict for {net pins} $leaves {
+    set delay [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pins] \
+      -buffer_name "[$macro getName].register_delay" -net_name "[$macro getName].register_delay_net"]
+    lappend delays [get_full_name $delay]
+  }
+  if {[llength $delays]} {
+    set_dont_touch [get_cells $delays]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s pin-side registers a buffer later, hold %.1f ps at its inputs" [$macro getName] \
+    [sram_hold_slack $macro]]
+}
+puts "cts: $delayed_registers pin-side registers delayed"
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $modes {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -report_file_name $reports/5_cts_legality.txt
+
+# decaps
+source flow/decaps.tcl
 
 # reports
 estimate_parasitics -placement

@@ -131,5 +131,18 @@ set setup_margin 50.0
 # clock tree
 # Each SRAM clock pin runs ahead of its earliest pin-side register by at least this offset at FF,
 # taken between late arrivals, so that the macro's 50 ps hold is met without hold buffers
-# (specification, SRAM clock timing).
+# (specification, SRAM clock offset).
 set sram_offset_min 35.0
+
+# decaps
+# Every gap keeps room for two BUFx2 at its right end for the repairs after global routing, and a
+# gap beside a clock cell, where they seldom add a cell, keeps 0.216 um (specification, Decap cells).
+set decap_keep_um 0.648
+set decap_clock_keep_um 0.216
+set decap_clock_window_um 2.0
+set decap_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}

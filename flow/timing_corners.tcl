@@ -77,3 +77,38 @@ proc report_corners {stage modes} {
   }
   set_mode [lindex $modes 0]
 }
+
+# hold repair
+# SRAM inputs are left out: their hold is met by the clock offset alone (specification, SRAM clock
+# offset). While a repair runs, each mode takes their hold checks as false paths, and drops them
+# again afterwards, so sign-off and the reports still time them.
+proc sram_input_pins {} {
+  global macro_master
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [get_pins $pins]
+}
+
+proc hold_repair {modes script} {
+  set pins [sram_input_pins]
+  foreach mode $modes {
+    set_mode $mode
+    set_false_path -hold -to $pins
+  }
+  set_mode [lindex $modes 0]
+  uplevel 1 $script
+  foreach mode $modes {
+    set_mode $mode
+    unset_path_exceptions -hold -to $pins
+  }
+  set_mode [lindex $modes 0]
+}

@@ -30,12 +30,19 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set cell_area 0.0
+set decap_count 0
+set decap_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  # filler, which a routed layout holds, is no utilization
+  # fillers and decaps, which fill the gaps after the tree, are no utilization
   if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_count
+    set decap_area [expr {$decap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     continue
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -358,6 +365,67 @@ if {![file readable $chain_file]} {
   set joined [lsort [lsearch -all -inline [dict keys $chained] spare_*]]
   if {[llength $joined]} {
     puts "check_floorplan: [llength $joined] spare flops joined to the chains: [join $joined { }]"
+  }
+}
+
+# decaps
+puts [format "check_floorplan: %d decaps, %.0f um2 (%.1f %% of the core)" $decap_count $decap_area \
+  [expr {100 * $decap_area / ($core_width * $core_height)}]]
+
+# spares within reach
+# A cluster stands at the centre of its cells. Every register must have one within the reach that
+# a change in metal only can afford.
+set spare_reach_limit 30.0
+set clusters [dict create]
+set spare_flop_sites {}
+set registers {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster [list $x $y]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend spare_flop_sites [list $x $y]
+    }
+  } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend registers [list [$inst getName] $x $y]
+  }
+}
+set cluster_sites {}
+dict for {cluster points} $clusters {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lappend cluster_sites [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc nearest_distance {x y sites} {
+  set best 1e9
+  foreach site $sites {
+    set best [expr {min($best, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+  }
+  return $best
+}
+if {![llength $cluster_sites] || ![llength $spare_flop_sites]} {
+  fail "no spare clusters or no spare flops"
+} else {
+  set worst_cluster [list "" 0.0]
+  set worst_flop [list "" 0.0]
+  foreach register $registers {
+    lassign $register name x y
+    set distance [nearest_distance $x $y $cluster_sites]
+    if {$distance > [lindex $worst_cluster 1]} {
+      set worst_cluster [list $name $distance]
+    }
+    set distance [nearest_distance $x $y $spare_flop_sites]
+    if {$distance > [lindex $worst_flop 1]} {
+      set worst_flop [list $name $distance]
+    }
+  }
+  puts [format "check_floorplan: %d spare clusters; worst register to its nearest cluster %.1f um (%s), to its nearest spare flop %.1f um (%s)" \
+    [llength $cluster_sites] [lindex $worst_cluster 1] [lindex $worst_cluster 0] [lindex $worst_flop 1] [lindex $worst_flop 0]]
+  if {[lindex $worst_cluster 1] > $spare_reach_limit} {
+    fail [format "register %s lies %.1f um from the nearest spare cluster, over %.0f um" [lindex $worst_cluster 0] \
+      [lindex $worst_cluster 1] $spare_reach_limit]
   }
 }
 

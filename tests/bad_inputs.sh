@@ -9,12 +9,12 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 flow=${FLOW:-build/flow}
-eco=${ECO:-build/eco}
+eco=${ECO:-build/whatif}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request pin_marks eco_trim eco_masks eco_gds)
+cases=(vt_share floorplan spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
+  dfe_request pin_marks eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -84,6 +84,23 @@ for case in "${cases[@]}"; do
         "$flow/4_place.def" > "$work/floorplan.def"
       expect_fail floorplan 'u_estimate_2.u_macro is R90' \
         env FLOORPLAN_DEF="$work/floorplan.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
+      ;;
+    spares)
+      # the channel clusters moved onto the band's first cluster
+      need "$flow/4_place.def"
+      "$python" - "$flow/4_place.def" "$work/spares.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+site = re.search(r"- spare_0_0 \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\S+)", text)
+def move(match):
+    if int(match.group(2)) < 30:
+        return match.group(0)
+    return f"{match.group(1)}PLACED ( {site.group(1)} {site.group(2)} ) {site.group(3)}"
+text = re.sub(r"(- spare_(\d+)_\d+ \S+ \+ )(?:PLACED|FIXED) \( \d+ \d+ \) \S+", move, text)
+open(sys.argv[2], "w").write(text)
+EOF
+      expect_fail spares 'lies [0-9.]+ um from the nearest spare cluster, over 30 um' \
+        env FLOORPLAN_DEF="$work/spares.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
       ;;
     grid)
       # the M6-to-M7 supply vias drawn with an M6 pad 1.4 um tall
@@ -245,7 +262,8 @@ EOF
       ;;
     eco_trim)
       # the ECO's trim of the nets that lost pins, told that a kept pin of the capture hold lies
-      # 20 um away from where the wire reaches it
+      # 20 um away from where the wire reaches it; it needs an ECO that trims net6096, as release
+      # 1.2's did, so it is left out of the default cases
       need "$eco/edited.def" "$eco/trimmed_nets.txt" "$eco/pins_lost.txt" "$eco/pins_kept.txt"
       awk '$1 == "net6096" && owner == "" { owner = $2 " " $3 }
         $1 == "net6096" && $2 " " $3 == owner { $5 += 20000; $7 += 20000 } { print }' "$eco/pins_kept.txt" \
@@ -255,7 +273,7 @@ EOF
         "$work/pins_kept.txt" "$(echo 'source flow/settings.tcl; puts $tech_lef' | tclsh)" "$work/trimmed.def"
       ;;
     eco_masks)
-      # the ECO's layout held to release 1.1's M5 and V4, which its new wiring uses
+      # the ECO's layout held to the routed layout's M5 and V4, which its new wiring uses
       need "$eco/final.def" "$eco/changed_nets.txt" "$flow/final.def"
       expect_fail eco_masks 'compare_wiring: FAIL' \
         "$python" eco/compare_wiring.py --before "$flow/final.def" --after "$eco/final.def" \
@@ -263,7 +281,7 @@ EOF
         --held V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 --report "$work/masks.txt"
       ;;
     eco_gds)
-      # the ECO's GDS held to release 1.1's M2, which its new wiring changes
+      # the ECO's GDS held to the routed layout's M2, which its new wiring changes
       need "$flow/final.gds" "$eco/final.gds"
       expect_fail eco_gds 'gds_xor: FAIL M2 changed' \
         "${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}" scripts/gds_xor.py "$flow/final.gds" "$eco/final.gds" \
