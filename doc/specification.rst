@@ -396,7 +396,8 @@ vectoring CORDIC in 1/65536 of a turn:
 4. The phase ``phi`` is ``z`` in 16 bits, taken as a signed value.
 
 The frequency error in 1/65536 of a subcarrier, for winning hypothesis ``h``
-and prefix length ``L`` of the current symbol, is ``65536 h + delta`` with
+and the prefix length ``L`` that the symbol latched in capture (see Capture),
+is ``65536 h + delta`` with
 ``delta = trunc(phi' 4096 / (4096 + L))`` and
 ``phi' = phi - 16 h L`` wrapped to a signed 16-bit value. The term
 ``16 h L`` removes the rotation that a whole-bin offset gives over the prefix.
@@ -500,7 +501,7 @@ neither half is free then, the whole symbol is skipped and counted in
 ``STATUS``. At 1 unit a symbol takes longer than a symbol period, and a
 kept symbol waits for the engine while the one before it is processed, so
 every third reference symbol of a burst is skipped. Each kept symbol carries
-its slot number and symbol index.
+its slot number, symbol index and prefix length.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -688,6 +689,11 @@ passes the edge that follows a cycle in which its enable was high.
      - 24
      - a write or capture write hit on macro ``i``
      - ``pin_data[i]``, 128 bits
+   * - ``u_sequencer.u_word_clock_gate``
+     - 1
+     - the sequencer's reset, a word formed while none is presented, or a
+       transfer (``timing_valid`` and ``timing_ready``)
+     - ``timing_word``, 64 bits
 
 The macro samples ``pin_enable[i]`` as ``ce_in`` on the edge that its gate
 passes, so a macro sees an edge only in a cycle in which it reads or writes.
@@ -697,14 +703,69 @@ no output. ``pin_enable`` is 0 under reset, which stops every macro clock.
 The address and data registers load on every edge that reaches them, with
 capture write taking priority over an engine write and an engine write over a
 read, so they have no hold-value mux. ``pin_enable`` and ``pin_write`` stay on
-the ungated core clock. None of the gated registers has a reset.
+the ungated core clock. The address and data registers have no reset. The
+timing-word registers reset through their gate, whose enable includes the
+sequencer's pipelined reset.
 
 Other register groups with a common load enable keep their hold-value muxes.
 The release 1.0 power report gives the largest ungated groups as the
 sequencer's 1,372 registers (2.4 mW with their muxes) and capture's 2,006
 (1.7 mW), each under 2% of that release's 167 mW. A gate on them would put a
 combinational enable ahead of a gate in mode A, where the 1.0 margin is
-30 ps, so they were not gated.
+30 ps, so they were not gated. The timing-word registers are gated for the
+timing of ``timing_ready``, not for power (see Timing-word registers).
+
+Timing-word registers
+~~~~~~~~~~~~~~~~~~~~~
+
+``timing_ready`` arrives 340 ps after the core edge in mode A, half of the
+678 ps cycle, so it meets exactly one cell inside the block before a register
+or a gate. Each of the two cells is an instance of ``tae_ready_gate``, which
+synthesis keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in ``u_sequencer``
+     - Cell
+     - Function
+     - Drives
+   * - ``u_word_ready_gate``
+     - ``AO21x1``
+     - ``timing_ready`` and ``timing_valid``, or the reset or a word formed
+       while none is presented
+     - the enable of ``u_word_clock_gate``
+   * - ``u_valid_ready_gate``
+     - ``AOI21x1``
+     - a word presented, queued or formed, outside a reset and the switch
+       gap, unless ``timing_ready`` takes the presented word with nothing
+       behind it
+     - D of ``timing_valid``
+
+The other inputs of both cells, and the D inputs of the 64 word registers,
+come from registers. At a transfer the word registers take the queued word, or
+else a word formed in that cycle, or else keep their value. While no word is
+presented they take the formed word. In releases 1.1 and 1.2 the word
+registers loaded on every edge through a select on ``timing_ready``, and
+synthesis put three or four gates between that port and their D inputs, which
+cost setup in mode A (+26.1 ps against release 1.0's +29.9).
+
+The 65 registers sit at the east pins on an early branch of the core tree. A
+feeder buffer (``BUFx16f`` SLVT) beside a driver of the core tree sends the
+clock across the core to ``u_word_clock_gate``, placed at the word registers'
+centre, which drives one ``BUFx8`` for each group of at most 32 word
+registers, with the registers shared evenly among the groups. The gate takes
+the place of a trunk buffer, so it adds no stage to the branch.
+``timing_valid`` has a separate group buffer on the feeder's net. It is
+therefore clocked one gate delay ahead of the word registers and just after
+the gate's clock pin, where the gate captures its enable, so the two ends of
+``timing_ready`` are clocked at about the same time.
+
+The feeder sits on the latest net of the core tree from which the registers
+still arrive within 285 ps at SS, which leaves a few picoseconds of the 290 ps
+budget for the timing repair that follows. The gate's size, ``ICGx2`` to
+``ICGx8DC`` in SLVT, then sets the branch as late as that target allows, or
+as early as it can where no size reaches it.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -713,12 +774,33 @@ Each macro's clock pin is clocked ahead of its earliest pin-side register by
 an offset ``O``, so that its 50 ps hold is met without hold buffers. The SRAM
 gates are fed by a branch of their own that leaves the core tree at the root
 driver: a feeder buffer beside the root driver, and for each macro a tap
-buffer beside the feeder, a relay buffer halfway along when the gate lies more
-than 80 um away, and the gate itself at the macro's clock pin. ``O`` is
-measured between late arrivals at the register's and the macro's clock pins.
-The tree step sizes each tap for an offset of at least 35 ps at FF on its
-estimated wires, the smallest of the sizes that reach it, or else the largest
-offset that its sizes give.
+buffer beside the feeder, a relay buffer (``BUFx16f``) halfway along when the
+gate lies more than 80 um away, and the gate itself at the macro's clock pin.
+``O`` is measured between late arrivals at the register's and the macro's
+clock pins.
+
+The tree step aims each macro at an offset of at least 35 ps at FF on its
+estimated wires. Each tap starts as a ``BUFx4`` and each gate as an
+``ICGx4``, both SLVT, and in each round the macros still under the aim take
+one step: the tap grows through ``BUFx6f``, ``BUFx8``, ``BUFx12f`` and
+``BUFx16f``, then moves to a second feeder beside the first that carries only
+such taps and so switches faster, and last the macro's gate grows through
+``ICGx5``, ``ICGx6p67DC`` and ``ICGx8DC``. Only the macros far from the root,
+which need it, load the feeders with a large tap. The gate grows last because
+at FF it drives the macro's 25 fF clock pin with the slowest edge of the
+branch. The second feeder is built only when a tap moves to it. A macro that
+stays under the aim with the largest tap and gate keeps them, and its offset
+is judged against ``O_min`` below.
+
+Hold repair leaves the SRAM inputs out. While the hold repair of the tree
+stage, that of the routing stage and the repair on extracted wires run, the
+hold checks at the macro inputs are set aside in every mode, and they are
+restored after each, so no hold buffer is placed on an SRAM input and their
+hold rests on ``O`` alone, while sign-off and the reports still time them.
+Behind the tree, a macro whose worst input still has less than 15 ps of hold
+at FF on the estimated wires has its pin-side registers clocked one
+``BUFx4`` later, from a buffer on each of their leaf nets that drives them
+alone. In release 2.0's layout no macro needed it.
 
 At a macro input, the hold slack is
 
@@ -733,19 +815,21 @@ the pin channel), 8 ps the hold uncertainty and 5% the derates. With
 
 ``O_min = 58 + M + 0.10 (R - C) - 0.95 D``.
 
-The SRAM view is typical only, so its 50 ps hold stands at every corner,
-while ``O``, ``R``, ``C`` and ``D`` are built from cells and wires and shrink
-at FF. The minimum is therefore derived at FF and TT, for each macro from its
-own shortest data path, with ``M`` = 15 ps, which keeps the macro inputs above
-the block's release 1.0 hold figure of 14.6 ps. ``D`` is at least the SDFHx1
-RVT clock to QN (33 ps at FF, 47 at TT) and the inverter, and the wire along
-the pin channel adds to it, most at the macros whose registers lie far along
-the channel, so ``O_min`` differs from macro to macro. With the smallest ``D``
-that the cells allow and ``R - C`` of 120 ps, ``O_min`` would be 46 ps at FF.
-The clock report computes each macro's ``O_min`` as the offset at which the
-worst hold slack at its inputs would be ``M``, and judges ``O`` against it at
-FF and TT; at SS it reports them. The figures of release 1.1, macro by macro,
-are in its run record.
+The SRAM view is typical only, so its 50 ps hold stands at every corner, while
+``O``, ``R``, ``C`` and ``D`` are built from cells and wires and shrink at FF.
+The minimum is therefore derived at FF and TT, for each macro from its own
+shortest data path, with ``M`` = 15 ps. Sign-off's hold target at FF is
++11.4 ps, release 1.2's figure, and sign-off's extraction reads hold 3.6 ps
+below the flow's, so a slack of 15 ps in the flow keeps the macro inputs at or
+above the target. ``D`` is at least the SDFHx1 RVT clock to QN (33 ps at FF,
+47 at TT) and the inverter, and the wire along the pin channel adds to it,
+most at the macros whose registers lie far along the channel, so ``O_min``
+differs from macro to macro. With the smallest ``D`` that the cells allow and
+``R - C`` of 120 ps, ``O_min`` would be 46 ps at FF. The clock report computes
+each macro's ``O_min`` as the offset at which the worst hold slack at its
+inputs would be ``M``, and judges ``O`` against it at FF and TT; at SS it
+reports them. The figures of each release, macro by macro, are in its run
+record.
 
 The upper edge of 250 ps keeps every macro input's setup, one register to the
 pin, and each SRAM gate's enable, which has the period less the offset and
@@ -823,21 +907,22 @@ The core side numbers symbols. A symbol whose start lies within 144 samples
 before or after a slot strobe is symbol 0 of the new slot. The strobe is
 remembered for 144 samples, and a symbol that started up to 144 samples
 before it is renumbered. Every other symbol takes the next index, which
-stays at 13 after 13. The index is settled before the prefix ends, because
-no prefix is shorter than 288 samples. The window and the symbol's sample
-count count the samples read, and a ``dfe`` hold leaves both as they are, so
-dropped samples do not count (release 1.2; release 1.1 cleared both). Only
-the core reset clears them.
+stays at 13 after 13. The window and the symbol's sample count count the
+samples read. A ``dfe`` hold leaves both as they are, so dropped samples do
+not count, and only the core reset clears them.
 
-A flag (``prefix_armed``) is set by each symbol start that no hold drops and
-cleared by a hold or as the symbol's prefix end passes, decided or not, and a
-decision needs it. A symbol therefore has at most one decision, a ``PREFIX``,
-``enable`` or ``REFERENCE`` write after its prefix end decides nothing, and a
-symbol cut by a ``dfe`` hold is never decided (release 1.2). The prefix end
-is still the sample whose count equals ``PREFIX``, because a greater-or-equal
-compare built from spare gates 40 to 70 um from the count registers missed
-setup in mode A by 465 ps. A write that shortens the prefix below the count is
-ruled out by the write window of the interface document.
+A symbol's index is settled once its count has passed the strobe window,
+because no strobe can renumber it after that. This is the core cycle after
+the count reaches 144, at most 145 counted samples after the start. In that
+cycle the symbol latches the ``PREFIX`` value of its index, once, and its
+prefix end is the sample whose count equals the latched value. No prefix is
+shorter than 288 samples, so each symbol that keeps its samples has one
+prefix end. A ``PREFIX_l`` write therefore applies from the next symbol of
+index ``l`` whose index settles after the write, and no write can decide a
+symbol twice or leave it undecided. ``enable`` and the symbol's ``REFERENCE``
+bit are taken at the prefix end, so a later write decides nothing and applies
+from the next symbol. A ``dfe`` hold clears the latch, so a symbol that loses
+samples before its prefix end is numbered as usual but never decided.
 
 The prefix length of each symbol index comes from the ``PREFIX`` registers
 (symbol 0 of each slot in mode A has 352 samples, symbols 0 and 7 in mode B
@@ -851,12 +936,49 @@ magnitude OR of each antenna is kept for the first FFT pass. When the last
 word is written, the half passes to the sequencer with its slot number, symbol
 index and ORs. The sequencer hands it back when the symbol is done.
 
-Each half carries a stale flag (``half_stale``), set for both halves when
-capture sees the clock mux select change and cleared when a symbol is kept
-into the half. The sequencer sets a channel estimate only from a half whose
-flag is clear, so a symbol kept before a clock switch and processed after it
-forms no estimate (release 1.2). The flags and the register that follows the
-select (``select_seen``) are the three flops of that change.
+The latched prefix length goes with the kept symbol in a register of its
+half, and the sequencer takes the frequency error's ``L`` from the half of the
+symbol in work, not from ``PREFIX``. A ``PREFIX`` write while a symbol is
+in process therefore leaves its error unchanged.
+
+Each half also carries a stale flag, set for both halves when capture sees
+the clock mux select change and cleared when a symbol is kept into the half.
+The sequencer sets a channel estimate only from a half whose flag is clear,
+so a symbol kept before a clock switch and processed after it forms no
+estimate, and the next symbol finds no estimate to pair with.
+
+.. list-table:: Registers of the prefix and the stale flags
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Set
+     - Cleared
+   * - ``prefix_pending``
+     - 1
+     - at a symbol start that no hold drops
+     - when the index settles, or by a ``dfe`` hold
+   * - ``prefix_latched``
+     - 1
+     - when the index settles
+     - at the next symbol start, or by a ``dfe`` hold
+   * - ``symbol_prefix``
+     - 9
+     - the ``PREFIX`` value of the settled index, loaded as
+       ``prefix_latched`` is set
+     -
+   * - ``half_prefix[1:0]``
+     - 2 x 9
+     - ``symbol_prefix``, loaded into the chosen half when a symbol is kept
+     -
+   * - ``half_stale[1:0]``
+     - 2
+     - both, when the select differs from ``select_seen``
+     - the chosen half's, when a symbol is kept; the core reset
+   * - ``select_seen``
+     - 1
+     - follows the clock mux select, one cycle late
+     -
 
 Resets
 ------
@@ -1077,6 +1199,112 @@ rails set the drop. At a 5.4 um M5 pitch sign-off read 2.02% on VDD, and at
 21.6 um pitch its drop would double to 3.3 mV. The M7 straps take about 10%
 of the M7 tracks.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for later changes in metal only. Thirty clusters stand
+on a grid of ten columns and three rows over the cell band between the macro
+tiers. Further clusters follow the registers into the pin channels. Each is
+placed at the register that lies farthest from every cluster so far, until
+every register lies within 25 um of a cluster. The aim is 30 um, and 5 um is
+left for the legalizer, which spreads a cluster's cells around its location.
+A cluster ``C`` holds these cells, named ``spare_C_N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``MAJx2``
+     - 2
+   * - ``SDFHx1``
+     - 2
+   * - ``TIELOx1``
+     - 4, each tying at most 12 inputs
+
+All are RVT. The library has no two-input mux, so an ``AO22x1`` with an
+inverter serves as one, and the XOR, XNOR and majority cells build compares
+and counters in few stages. Every input is tied low and every output is open,
+so the spares draw only leakage. The flops' clock, data, scan and enable pins
+are tied too, so no spare is on a clock tree or a scan chain. The gates and
+ties carry dont_touch, and the flops do not, because the tree builder stops at
+a held flop.
+
+The channel clusters exist because the band alone is too far from the
+registers in the channels. In release 1.2 a greater-or-equal compare of the
+symbol count with the prefix, mapped on band clusters 40 to 70 um from the
+count and prefix registers, missed setup in mode A by 637.9 ps. The first
+layout run of release 2.0 placed 1,176 cells in 56 clusters, 30 in the band
+and 26 in the channels. The floorplan check reports the distance from the
+worst register to the nearest cluster centre and to the nearest spare flop,
+24.9 and 25.0 um after placement in the first layout run, and fails where the
+first is over 30 um.
+
+Decap cells
+~~~~~~~~~~~
+
+Decap cells fill the gaps that placement leaves in the rows. They are placed
+at the end of the clock tree stage, after its hold repair and before global
+routing, because decaps placed after routing could break the spacing to the
+wires. Each gap is filled from its left end with ``DECAPx10``, ``x6``,
+``x4``, ``x2`` and ``x1``, largest first, in the threshold voltage of the cell
+on its left, and keeps room free at its right end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Filled
+     - Room kept
+   * - beside a clock cell, in its row or the row above or below and within
+       2 um of it in x (clock cells are those of the core, ``dfe`` and ring
+       clock muxes, every clock gate and every buffer or inverter that
+       drives a clock net)
+     - first
+     - 0.216 um
+   * - every other gap
+     - second
+     - 0.648 um (12 sites, room for two ``BUFx2`` of 0.27 um)
+
+The clock cells come first because their edges draw the largest current.
+The room kept takes the buffers and resized cells of the repairs after the
+tree, which the detailed placer legalizes into it, treating the placed decaps
+as obstacles. A gap narrower than the smallest decap plus the room kept takes
+no decap.
+
+The keep rule, not a chosen figure, sets the share of the free area that the
+decaps take. At the tree stage of release 1.2's layout the rows held
+16,400 um2 free in 45,800 gaps, 34% of them narrower than 0.216 um, the
+width of a ``DECAPx1``. In the first layout run of release 2.0 the rule
+placed 44,718 decaps, 3,526 of them beside clock cells, in 11,771 um2, which
+is 72% of the 16,354 um2 free in the rows, and left 4,583 um2 free.
+
+The repairs after the tree need far less. Release 1.2's layout gained 777
+cells after the tree, from 92,880 to 93,657 without fillers. Even counted at
+1.62 um each, the width of a ``BUFx24``, the widest buffer of the kit, they
+would take 340 um2, 7% of the room left. Because each gap that takes decaps
+keeps its room at its end, a new cell also finds room near the place that the
+repair chooses: 300 buffers dropped onto decaps in a probe moved at most
+1.9 um in legalization.
+
+The kit's decaps are spacer cells, like the fillers. The repair on extracted
+wires therefore takes out the fillers alone, and the decaps stay where they
+were placed before routing. It keeps one filler of each master, because it
+lays fillers on a copy to judge each round from the spacer masters that the
+design holds, and the decaps alone, whose widths are all even in sites,
+cannot fill a gap of an odd number of sites, which undoes the round. Its own
+placement of the cells that it adds can push a few decaps aside. Each decap
+whose site holds no cell of the repair afterwards goes back to it, and the
+rest are counted in the stage's log (five of 44,725 in release 2.0's layout,
+beside the hold buffers that the repair placed). The floorplan check counts decaps
+with the fillers, not in the utilization, and reports their count and area
+apart. The kit's timing and power views hold no decap cell, so power
+analysis leaves the decaps out and gives no leakage figure for them.
+
 Scan and test
 -------------
 
@@ -1087,14 +1315,21 @@ the ring and dfe chains at their own units. No chain ends on a
 synchronizer's first stage. In the RTL the scan ports are present,
 ``scan_in`` is unused and ``scan_out`` is tied low.
 
-Release 1.2 ECO
----------------
+Releases
+--------
 
-Release 1.2 fixes four functional faults of release 1.1 (E1 to E4) by a
-change in metal only, on release 1.1's base layers. Release 1.1's RTL, the
-testbench, the cases, the constraints and the flow scripts stay as released,
-so ``make gds`` still builds release 1.1's layout. The RTL, model, testbench
-and case patches are kept in ``eco/`` and applied to a copy.
+Release 1.1 added the SRAM clock gates and the gated address and data
+registers at the macro pins. Release 1.2 fixed faults of release 1.1 (E1 to
+E4) by a change in metal only on release 1.1's base layers. It used 19 of the
+480 spare cells, four of them flops taken as registers, and added, moved or
+resized no cell, so the masks V1 to V4 and M2 to M5 changed.
+
+Release 2.0 is synthesized and laid out anew within release 1.2's outline,
+pins and macro places. It carries release 1.2's fixes in the source and fixes
+E3 and E4 at their cause, where release 1.2 had ruled E3 and part of E4 by a
+``PREFIX`` write window. In release 1.2 a greater-or-equal prefix end on
+release 1.1's spares had missed setup in mode A by 637.9 ps, and carrying the
+prefix with the symbol needed more flops than the spares near capture held.
 
 .. list-table::
    :header-rows: 1
@@ -1102,45 +1337,42 @@ and case patches are kept in ``eco/`` and applied to a copy.
    * - Fault
      - Release 1.1
      - Release 1.2
+     - Release 2.0
    * - E1
      - A ``dfe`` hold cleared the strobe window and the symbol's start and
        count, so a reset near a slot boundary left symbol 0 at index 13 and
        lost the slot's word.
      - Fixed. Both survive the hold and count only the samples read, and a
-       symbol cut by the hold is not decided (``prefix_armed``).
+       symbol cut by the hold is not decided.
+     - As release 1.2.
    * - E2
      - A symbol kept before a clock switch and processed after it set the
        channel estimate, and the next symbol paired across the two clocks.
-     - Fixed. Such a symbol's half is stale (``half_stale``) and sets no
-       estimate.
+     - Fixed. Such a symbol's half is stale and sets no estimate.
+     - As release 1.2.
    * - E3
-     - The frequency error takes ``PREFIX`` at the phase pass, so a write
+     - The frequency error took ``PREFIX`` at the phase pass, so a write
        after a symbol's decision changed its error.
-     - Ruled. The interface document gives a ``PREFIX`` write window that
-       software times from the strobe. Carrying the prefix length with the
-       symbol needs about 36 flops, more than the spares of one place, and
-       is left open for a release that lays the base layers anew.
+     - Ruled. The interface document gave a ``PREFIX`` write window that
+       software timed from the strobe.
+     - Fixed. The symbol's latched prefix goes with its half to the
+       frequency error.
    * - E4
-     - The prefix end compared the count with ``PREFIX`` for equality, so a
+     - The prefix end compared the count with ``PREFIX`` as it stood, so a
        lengthening write decided a symbol twice, and a shortening one never
        decided it.
-     - Fixed for the second decision, and a late ``enable`` or
-       ``REFERENCE`` write still decides nothing. A shortening write in a
-       prefix is ruled by the same write window, because a greater-or-equal
-       compare on spare gates missed setup.
+     - Partly fixed. A flag cleared as the prefix end passed stopped the
+       second decision, and the write window ruled out the shortening
+       write.
+     - Fixed. Each symbol compares its count with the value that it latched
+       when its index settled, so it has one prefix end.
 
-The change uses 19 of the 480 spare cells, four of them flops taken as
-registers (``prefix_armed``, ``half_stale[0]``, ``half_stale[1]`` and
-``select_seen``), and moves or adds no cell. Each spare flop takes its clock
-from the core tree's leaf net beside it and joins the scan chain of a flop on
-that leaf, just ahead of it. Its reset value comes from the capture unit's
-pipelined reset or hold. Of the nets that the change touches, those that only
-lost pins keep their wire less the branches to those pins, and the rest are
-routed alone on M2 to M5, with every other wire held, and spliced in. So the
-masks V1 to V4 and M2 to M5 change, and M1 (whose new shapes are via
-landings inside the cells' pins), V5 to V8 and M6 to M9 are release 1.1's.
+The targets of release 2.0 are these:
 
-Targets of release 1.2: every locked limit and goal in every mode and corner,
-no cell added, moved or resized, the masks above, and release 1.1's margins
-(setup +27.1 ps in mode A at SS and hold +11.4 ps at FF), or a lower figure
-with its cause.
+- every locked limit and goal in every mode and corner,
+- setup in mode A at SS of at least +29.9 ps in sign-off, release 1.0's
+  figure,
+- hold at FF of at least +11.4 ps, with no hold buffer on an SRAM input and
+  at most 1,733 hold buffers, counted by class,
+- power in mode A at TT of at most 70.1 mW, with mode B stated,
+- release 1.2's outline, pins and macro places (die 321.354 x 215.730 um).

@@ -10,9 +10,10 @@ set hold_margin 15.0
 # routed repair
 # Detailed routing leaves some paths a few ps short of what repair on global routes aimed at,
 # mostly hold on scan shift paths and timing_ready into the timing-word registers' clock gate.
-# They are repaired on extracted wires, with 20 ps of setup in hand for the gap to sign-off;
-# only the nets of new and resized cells are routed again.
-set eco_setup_margin 20.0
+# They are repaired on extracted wires, up to 30 ps of setup, since sign-off reads mode A's worst
+# path about 3 ps above the flow and its target is +29.9 ps; only the nets of new and resized cells
+# are routed again.
+set eco_setup_margin 30.0
 
 # The fillers go, for room, but one of each master. The repair lays fillers on a copy to judge a
 # round, from the spacer masters that the design holds, and with the decaps alone, whose widths
