@@ -263,6 +263,13 @@ handoff: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v
 	@cat $(HANDOFF)/reports/ir_*.txt | grep -i 'worstcase ir drop\|percentage\|^ir_map'
 	@ls $(HANDOFF) $(HANDOFF)/reports
 
+# The hand-off abstract is a drop-in for an earlier release's when its size and pins are the same.
+# REFERENCE_LEF names that release's abstract, which its own make handoff writes.
+.PHONY: dropin
+dropin:
+	@test -n "$(REFERENCE_LEF)" || { echo "dropin: REFERENCE_LEF names no abstract"; exit 1; }
+	$(PYTHON) scripts/compare_lef_pins.py $(REFERENCE_LEF) $(HANDOFF)/astoria_tae.lef
+
 # the routed layout with its wires hidden, so that the macros, the cell band and the pins show,
 # drawn over exactly the die, with each signal pin marked by a bar from its edge
 CLOCK_PORTS := clk_hi clk_lo dfe_clk ring_clk scan_clk

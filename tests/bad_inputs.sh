@@ -14,7 +14,7 @@ python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request pin_marks eco_masks eco_gds)
+  dfe_request pin_marks lef_pins eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -259,6 +259,14 @@ EOF
       expect_fail sram_gate 'u_capture_p0_a0_b0 clock edge with ce_in 0' \
         make --no-print-directory -f tests/Makefile sram_clock BUILD="$work/tests" SRAM_CLOCK_RUNS=workload \
         SRAM_CLOCK_SOURCES="$(design_sources "$work/sram_gate_rtl/tae_buffers.sv")"
+      ;;
+    lef_pins)
+      # the hand-off abstract against a copy of itself with clk_hi moved by 1 um
+      need "build/handoff/astoria_tae.lef"
+      sed -E '/^  PIN clk_hi$/,/^  END clk_hi$/s/RECT  ([0-9.]+) /RECT  1\1 /' build/handoff/astoria_tae.lef \
+        > "$work/moved_pin.lef"
+      expect_fail lef_pins 'pin clk_hi differs' \
+        "$python" scripts/compare_lef_pins.py build/handoff/astoria_tae.lef "$work/moved_pin.lef"
       ;;
     eco_trim)
       # the ECO's trim of the nets that lost pins, told that a kept pin of the capture hold lies
