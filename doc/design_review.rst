@@ -11,7 +11,9 @@ say whether it is in the repository at this revision and passes. A later change 
 architecture is reviewed in the same way and adds its rows here. Rows 21 to 24 come from
 reading the plan of release 1.1 against the requirements, by reading only. Rows 25 to 29 come
 from reading the plan of release 1.2 (the functional ECO of faults E1 to E4, listed in the
-specification, section Release 1.2) against the requirements, by reading only.
+specification, section Releases) against the requirements, by reading only. Rows 30 to 33 come
+from reading the plan of release 2.0 against the requirements and against release 1.2's RTL,
+interface document and run records, by reading only.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +338,7 @@ specification, section Release 1.2) against the requirements, by reading only.
      - The flag (``prefix_armed``) is cleared as the prefix end passes, for
        every symbol, decided or not, and a decision needs it. The prefix end
        stays the sample whose count equals ``PREFIX``: a greater-or-equal
-       compare on spare gates missed setup by 465 ps, so a write that
+       compare on spare gates missed setup by 637.9 ps, so a write that
        shortens a prefix in progress is ruled out by the write window.
      - the ``ring_collision`` run of the patched testbench: late ``enable``
        and ``REFERENCE`` writes give no decision, no skip count and no word
@@ -367,6 +369,74 @@ specification, section Release 1.2) against the requirements, by reading only.
        from the strobe, 48,000 to 61,000 samples for a mode switch.
      - a run of the patched testbench that switches mode with both prefix
        writes inside the window
+     - yes
+   * - 30
+     - The hold targets conflict. Release 1.0's +14.6 ps at FF needs the
+       margin of the repair on extracted wires raised from 15 to about
+       19 ps, because sign-off reads hold 3.6 ps below the flow. Every end
+       that release 1.1 padded to 15.0 ps (951 scan SI pins and the
+       functional ends) and every unpadded end between 15 and 19 ps would
+       take more buffers, well past 1,733, and the SRAM inputs at 16.5 ps
+       would take buffers against the aim of none.
+     - serious
+     - Hold at FF stays at least release 1.2's +11.4 ps, with at most 1,733
+       hold buffers. The SRAM inputs are left out of both hold repairs and
+       the repair on extracted wires, their offset is derived at FF with the
+       3.6 ps extraction gap in its margin, and the capture macros farthest
+       from the root get a faster tap.
+     - sign-off hold at FF; the netlist census of hold buffers by class
+       (``scripts/netlist_census.py``); the clock report's SRAM group
+       against each macro's minimum at FF and TT
+     - yes
+   * - 31
+     - Decaps break the flow and its checks. Filling every gap takes the
+       floorplan check's utilization from about 68.7% to near 99%, over its
+       70% bar. The kit's decaps are spacer cells, so the repair on
+       extracted wires, which removes spacers before it refills, would
+       delete them and put fillers in their place, and decaps placed after
+       routing can break the spacing to wires. No timing or power view of
+       the kit models them, so no leakage figure exists.
+     - moderate
+     - Decaps go in after the clock tree and before global routing, beside
+       clock cells first, in a share of the free area derived to leave room
+       for the repairs that follow. The repair on extracted wires removes
+       and refills fillers only. The floorplan check counts decaps with the
+       fillers and reports their area apart, and the run record states that
+       power leaves them out.
+     - the floorplan check on the placed and the routed database
+       (``make check-floorplan``, ``make check-floorplan-route``); the decap
+       count in the final database; sign-off routing and drc
+     - yes
+   * - 32
+     - "Each check fails on release 1.2's RTL" cannot hold. A ``PREFIX_7``
+       write before the symbol's index settles, or after its phase pass,
+       gives the same outcome in both releases. A write within a few
+       samples of the settle point or the prefix end lands on either side,
+       depending on the asynchronous ring edge.
+     - moderate
+     - One write in each region of a symbol's life, each several samples
+       clear of the settle point and the prefix end. The checks of the two
+       regions where the promises of the releases differ fail on release
+       1.2's RTL, and the others are shown to fail on a planted fault.
+     - the rewritten testbench on release 1.2's RTL, with each check's
+       result listed (sign-off fault ``release_1_2_rtl``), and on a prefix
+       latched at the symbol's start (sign-off fault
+       ``prefix_latched_at_start``); the testbench's run time
+     - yes
+   * - 33
+     - The what-if ECO cannot run as written. Release 1.2's mapping names
+       release 1.1's cells and clusters (``_114665_``, ``rebuffer18445``,
+       ``spare_28_11``), which a new synthesis does not keep, and release
+       2.0's RTL already holds the compare, so the run stops on an error or
+       times something else. It also had no bar to pass.
+     - minor
+     - A new mapping on release 2.0's names: a 9-bit greater-or-equal
+       compare from the count and latched-prefix registers through the
+       nearest clusters into a spare flop with an open output, routed and
+       spliced by the ECO scripts, which passes with setup of at least 0 in
+       mode A at SS.
+     - the timing report of that run (``make whatif-eco``), in the run
+       record of the functional ECO
      - yes
 
 The reviews found no fault in the bank map (every radix-4 block of every pass

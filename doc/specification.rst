@@ -1241,7 +1241,7 @@ count and prefix registers, missed setup in mode A by 637.9 ps. The first
 layout run of release 2.0 placed 1,176 cells in 56 clusters, 30 in the band
 and 26 in the channels. The floorplan check reports the distance from the
 worst register to the nearest cluster centre and to the nearest spare flop,
-24.9 and 25.0 um after placement in the first layout run, and fails where the
+24.9 and 25.0 um in release 2.0's layout, and fails where the
 first is over 30 um.
 
 Decap cells
@@ -1279,14 +1279,15 @@ no decap.
 The keep rule, not a chosen figure, sets the share of the free area that the
 decaps take. At the tree stage of release 1.2's layout the rows held
 16,400 um2 free in 45,800 gaps, 34% of them narrower than 0.216 um, the
-width of a ``DECAPx1``. In the first layout run of release 2.0 the rule
-placed 44,718 decaps, 3,526 of them beside clock cells, in 11,771 um2, which
-is 72% of the 16,354 um2 free in the rows, and left 4,583 um2 free.
+width of a ``DECAPx1``. In release 2.0's layout the rule placed 44,725
+decaps, 3,510 of them beside clock cells, in 11,766 um2, which is 72% of the
+16,356 um2 free in the rows, and left 4,590 um2 free.
 
 The repairs after the tree need far less. Release 1.2's layout gained 777
 cells after the tree, from 92,880 to 93,657 without fillers. Even counted at
 1.62 um each, the width of a ``BUFx24``, the widest buffer of the kit, they
-would take 340 um2, 7% of the room left. Because each gap that takes decaps
+would take 340 um2, 7% of the room left. Release 2.0's repairs after the
+tree added 693 hold buffers and the cells of its setup repair. Because each gap that takes decaps
 keeps its room at its end, a new cell also finds room near the place that the
 repair chooses: 300 buffers dropped onto decaps in a probe moved at most
 1.9 um in legalization.
@@ -1299,7 +1300,7 @@ design holds, and the decaps alone, whose widths are all even in sites,
 cannot fill a gap of an odd number of sites, which undoes the round. Its own
 placement of the cells that it adds can push a few decaps aside. Each decap
 whose site holds no cell of the repair afterwards goes back to it, and the
-rest are counted in the stage's log (five of 44,725 in release 2.0's layout,
+rest are counted in the stage's log (five of 44,725 in release 2.0's layout, four moved and one removed,
 beside the hold buffers that the repair placed). The floorplan check counts decaps
 with the fillers, not in the utilization, and reports their count and area
 apart. The kit's timing and power views hold no decap cell, so power

@@ -123,3 +123,20 @@ the testbench releases ``core_reset_n`` 7 ps after a ``clk_hi`` edge. The
 register's input already holds the preset value then, which is why the
 release cannot upset it (sign-off's crossing list gives the same reason), and
 no later check fired.
+
+Release 2.0 cells
+-----------------
+
+Release 2.0 lays the block out anew, so the gate-level run was repeated on the
+mux's cells of its routed netlist and SPEF (layout run S8 of
+``runs/layout_2_0.rst``, ``make -f tests/Makefile clock_mux_gates``). It
+passed::
+
+    steady clk_hi at the mux output: high 343 ps, low 331 ps
+    shortest high pulse 343 ps, shortest low pulse 331 ps (limit 331 ps)
+    readbacks differing: 0 of 32
+    CLOCK MUX PASS
+
+Every switch in both directions at the 16 offsets gave 343 to 347 ps high and
+331 to 335 ps low, so no switching pulse was shorter than the steady one. No
+timing check fired in this run.

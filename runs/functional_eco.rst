@@ -2,7 +2,7 @@ Functional ECO of release 1.2
 =============================
 
 Release 1.2 fixes four functional faults of release 1.1 (E1 to E4, in the
-specification, section Release 1.2 ECO) in metal only, on the base layers of
+specification, section Releases) in metal only, on the base layers of
 release 1.1's routed database as ``make gds`` builds it. This record gives the
 faults as the patched testbench shows them on release 1.1's RTL, the logic
 change, the mapping onto spare cells with the runs that decided it, and the
@@ -331,8 +331,80 @@ hold, by the fifth ``dfe`` reset; ``half_stale`` never cleared, by
 ``mode_b``). The testbench's runs took 46 s in the record run and 43 s alone
 on a loaded machine, over the 40 s that sign-off aims at.
 
+What-if on release 2.0's spares
+-------------------------------
+
+Release 2.0 carries the prefix length with the symbol in its RTL, and its spare
+clusters follow the logic into the channels. A what-if ECO on a copy of its
+routed database (layout run S8 of ``runs/layout_2_0.rst``), never released,
+asks whether the spares could now carry a change like trial 1: a 9-bit
+greater-or-equal compare ``sample_index[8:0] >= symbol_prefix[8:0]`` from the
+capture unit's count and latched-prefix registers into a spare flop whose
+output stays open. ``make whatif-eco`` runs the edit (``eco/whatif_compare.tcl``
+on the general procedures of ``eco/edit.tcl``), the trim, the routing of the
+touched nets, the splice, the read-back and the timing on extracted wires.
+
+The compare is the carry out of count + ~prefix + 1, built as a carry select so
+that its longest path has seven stages where a ripple has nine. Bits 0 to 5 run
+as one chain in cluster 28, the cluster nearest the count registers (13.6 to
+19.7 um), and bits 6 to 8 run twice in cluster 52, the channel cluster nearest
+the prefix registers (4.3 to 6.9 um), once for each carry into them; an AO22
+picks the result into the flop ``spare_52_15``. Each stage works on its carry's
+own polarity, since the majority of the complements is the complement of the
+majority, so the AO22, AOI22 and OAI22 spares serve as carry stages beside the
+MAJx2, and the chain crosses between clusters once. Each register's true value
+comes from the inverter that its QN already drives, and ``symbol_prefix[1]``,
+which drives none, takes a spare INVx2. The flop holds count < prefix, so its
+open QN is the compare. It takes its clock from the leaf net of the tree that
+clocks ``sample_index`` and joins no scan chain, which is why the floorplan
+check would refuse this layout.
+
+It takes 20 spares (1 flop, 4 MAJx2, 2 AOI22, 2 OAI22, 2 AO22, 4 NAND2, 4 NOR2
+and 1 inverter). Six of the prefix registers' QN nets carry wire on M6 or M7 in
+release 2.0, so the 53 touched nets were routed on M2 to M7 with V7 to M9 held.
+The router took 9.6 s on 8 threads with no violation, and the 88,004 other nets
+are byte-identical to the layout's::
+
+    eco: 53 touched nets routed on M2-M7, 0 violations, 9.613 s
+    changed masks M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    held layers V7 M8 V8 M9
+    compare_wiring: PASS
+
+Beside trial 1 on release 1.1's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Layout
+     - Spares
+     - Setup A SS
+     - Worst path
+   * - 1
+     - release 1.1, clusters in the band only
+     - 47
+     - -637.9 ps
+     - ``sample_index[1]`` through a 9-stage carry chain, 40 to 70 um from
+       the nearest spares
+   * - what-if
+     - release 2.0, channel clusters
+     - 20
+     - +63.1 ps
+     - ``symbol_prefix[1]`` through the spare inverter, 30 um to cluster
+       28, and the carry select into ``spare_52_15``
+
+Hold on the new path is +57.5 ps in mode A at FF, and the layout's own worst
+slacks stay the flow's (+31.0 ps setup in mode A at SS, +15.1 ps hold at FF).
+Before the routed database existed, three structures were estimated on the
+tree stage's database: two ripples gave -5.5 and -15.7 ps and the carry select
++77.8 ps, which routing brought to +63.1 ps. A scratch evaluation of the flop's
+input over all 262,144 input pairs gave no wrong value; it was not kept in the
+repository. No equivalence check, sign-off, scan simulation or clock report
+was run on the what-if, since it is not released.
+
 Not done
 --------
 
-- The greater-or-equal prefix compare of E4 and E3's prefix length carried
-  with the symbol, both for a release that lays the base layers anew.
+- The what-if's touched nets use M6 and M7, so its change would take twelve
+  masks; routing only the six prefix nets that already use them there was not
+  tried.

@@ -357,3 +357,22 @@ Not run
 - A GDS of the top, its DRC and LVS, antenna checks and IR analysis of the
   top grid.
 - Orientation MX and other block locations.
+
+Release 2.0
+-----------
+
+``make trial`` ran at SS on the views that ``make handoff`` wrote from release
+2.0's layout (run S8 of ``runs/layout_2_0.rst``) and exited 0 in 200 s. The
+views' comparison found 273 pins with 321 shapes in both the LEF and the GDS
+and no difference, the block check reached 271 of 271 signal pins and found
+every M9 supply shape under a top strap, and the top routed with no overflow
+and no router violation. Every path to and from the block's pins that the top
+times meets setup and hold at SS; the smallest top slacks are 166.3 ps of
+setup (east inputs, mode A) and 50.4 ps of hold (east outputs, mode B). The
+hand-off abstract's pins and size equal release 1.2's (``make dropin`` with
+release 1.2's abstract, written by ``flow/handoff.tcl`` from its routed
+database)::
+
+    compare_lef_pins: pass (273 pins with 321 shapes and the size 321.354 x 215.73 um equal)
+
+The trial did not run at TT and FF for release 2.0.

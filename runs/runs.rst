@@ -225,11 +225,48 @@ a core exists.
      - 0
      - 0 (router)
      - 19 spares, 54 nets rerouted, no cell added; sign-off +26.1 / +143.0, hold +11.4 (ad18c1d)
+   * - S4, release 2.0: SRAM hold checks set aside in repair, nine macros' registers delayed
+     - 39aa6b7's RTL, flow with changes, set aside
+     - repair stage
+     - repair +42.4 / +133.1
+     - 0
+     - repair +3.4
+     - 0
+     - 0 (router)
+     - routed repair's round undone (DPL-0002); 2,027 hold buffers
+   * - S5, second SRAM feeder, one macro delayed
+     - flow with changes, set aside
+     - repair stage, GDS
+     - repair +26.3 / +123.5
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - sign-off +31.7 / hold +13.8; 1,751 hold buffers
+   * - S7, no macro delayed
+     - 39aa6b7
+     - repair stage, GDS
+     - repair +26.6 / +124.7
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - sign-off +29.2 / hold +13.4; 1,694 hold buffers
+   * - S8, routed repair aimed at 30 ps (release 2.0)
+     - aec14d2
+     - repair stage, GDS
+     - repair +31.0 / +124.7
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - sign-off +33.4 / +139.9, hold +13.4; 1,694 hold buffers; the eight runs of release 2.0 are in its layout record
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
 first-route, scan-port and first sign-off records in this folder, the power
 grid, score and fraction, closure and final sign-off records, the clock mux
 switching, Gray pointer, placement trial, CI time and release records, the record of
-release 1.1's power and area recovery, the record of release 1.2's functional ECO, and the
+release 1.1's power and area recovery, the record of release 1.2's functional ECO and release
+2.0's what-if beside it, the records of release 2.0's layout and PREFIX promise, and the
 record of the project's checks on bad inputs.
