@@ -351,3 +351,17 @@ simulations 299, mutants 895, routing with the repair stage 861, GDS 948, the
 ECO 1,229, equivalence of its layout 1,267, the crossing report 1,553 and the
 clock reports 1,536. The ECO part takes about 280 s, most of it the timing
 report on extracted wires.
+
+Release 2.0
+-----------
+
+CI of release 2.0 builds and checks release 2.0's own layout: no ECO part,
+and the sign-off groups and block simulations run on the sources as they
+stand. The CI of commit 3146ab4 passed in 1,494 s (24.9 minutes) on a clean
+clone with an empty HOME, beside release 2.0's record run. The parts ended at
+(seconds from the start): model check 8, bench 48, coverage 132, unit 186, the
+flow to placement 113, the early sign-off run 826, mutants 1,013, routing with
+the repair stage 1,095, equivalence 1,130, GDS 1,176, the floorplan check
+1,214, the crossing report 1,417 and the clock reports 1,494. Routing with the
+repair stage took 982 s beside the record run, which ran the same flow at the
+same time.

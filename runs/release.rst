@@ -1,6 +1,29 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 3dcef32, the commit that records its sign-off in
+``runs/signoff.csv``. On a clean clone of commit 6ccf88c, with ``build/`` a
+fresh link to an empty folder and an empty HOME, ``make signoff
+SIGNOFF_ARGS="--record -j 10"`` built the layout from the sources (run S8 of
+``runs/layout_2_0.rst``), ran the whole sign-off, and then the project's checks
+of the routed layout: the routed timing, the scan chains (4,011 bits over 16
+chains), the floorplan and spares, the clock reports at SS, TT and FF, the
+worst paths by class, the crossing reports, the SLVT share (18.9%),
+equivalence with the RTL (EQUIVALENT) and the unit, reset, burst, clock mux,
+Gray pointer and SRAM clock simulations. It exited 0 after 88 minutes, beside
+the CI run of commit 3146ab4, and the sign-off ended::
+
+    SIGNOFF PASS astoria_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its routed DEF equals byte for byte the one that the working tree built. The
+commits between 6ccf88c and 3dcef32 change documents and records only, and
+3146ab4's CI passed in 24.9 minutes (``runs/ci_time.rst``). The run under the
+release bars, ``signoff run signoff/astoria_tae.toml --release`` on a clean
+clone of the landed commit, has not run yet.
+
 Release 1.2
 -----------
 
