@@ -365,3 +365,7 @@ the repair stage 1,095, equivalence 1,130, GDS 1,176, the floorplan check
 1,214, the crossing report 1,417 and the clock reports 1,494. Routing with the
 repair stage took 982 s beside the record run, which ran the same flow at the
 same time.
+
+The CI of commit 6324063, which adds release 2.0's record and README to
+3146ab4, passed in 1,118 s (18.6 minutes) on a clean clone with an empty HOME,
+with no other run beside it.
