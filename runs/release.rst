@@ -20,9 +20,70 @@ the CI run of commit 3146ab4, and the sign-off ended::
 
 Its routed DEF equals byte for byte the one that the working tree built. The
 commits between 6ccf88c and 3dcef32 change documents and records only, and
-3146ab4's CI passed in 24.9 minutes (``runs/ci_time.rst``). The run under the
-release bars, ``signoff run signoff/astoria_tae.toml --release`` on a clean
-clone of the landed commit, has not run yet.
+3146ab4's CI passed in 24.9 minutes (``runs/ci_time.rst``).
+
+The run under the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit c6a335b landed with its own CI passed (1,136 s on a clean clone). On
+a clean clone of it, with ``build/`` a fresh link to an empty folder, an
+empty HOME and ``tb/pending`` empty, ``make signoff SIGNOFF_ARGS="--release
+-j 10"`` built the layout from the sources (``make gds``; its routed DEF is
+byte for byte the record run's and the working tree's), then ran::
+
+    signoff run signoff/astoria_tae.toml --release -j 10 --out build/signoff/release
+
+and then the project's checks of the routed layout, all of which passed. It
+started at 08:51 UTC on 2026-12-23 and exited 0 at 10:07 UTC (76 minutes).
+The sign-off ended::
+
+    SIGNOFF PASS astoria_tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... power_mw=69.955 period_ns=0.678 setup_slack_ns=0.03342 hold_slack_ns=0.013362 ...
+
+Its record group passed 17 of 17 against ``runs/signoff.csv`` and its faults
+group 9 of 9, ``release_1_2_rtl`` and ``prefix_latched_at_start`` among them.
+The group lines, in the order they ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  crossings    17 of 17 items passed, 162 s
+    PASS  bench        19 of 19 items passed, 215 s
+    PASS  lvs          7 of 7 items passed, 280 s
+    PASS  parasitics   3 of 3 items passed, 934 s
+    PASS  electrical   19 of 19 items passed, 934 s
+    PASS  slack        63 of 63 items passed, 937 s
+    PASS  corners      14 of 14 items passed, 937 s
+    PASS  macros       7 of 7 items passed, 1354 s
+    PASS  power        7 of 7 items passed, 1490 s
+    PASS  constrained  26 of 26 items passed, 1492 s
+    PASS  clocks       27 of 27 items passed, 1493 s
+    PASS  exceptions   3 of 3 items passed, 1493 s
+    PASS  sdc          36 of 36 items passed, 1493 s
+    PASS  rtl          7 of 7 items passed, 1546 s
+    PASS  routing      5 of 5 items passed, 1606 s
+    PASS  ir           2 of 2 items passed, 1816 s
+    PASS  gatesim      24 of 24 items passed, 2104 s
+    PASS  drc          3 of 3 items passed, 2180 s
+    PASS  mutants      2 of 2 items passed, 2298 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 790 s
+    PASS  record       17 of 17 items passed, 0 s
+
+The bench group's 215 s is the group's time with its compile, beside the
+other groups on ten threads; the twelve runs' own time is recorded in
+``runs/prefix_promise.rst``. The hand-off views, the placement
+trial and the what-if ECO were not run again in this clone; they are the
+runs that the README names, on the same routed DEF.
 
 Release 1.2
 -----------
