@@ -369,3 +369,7 @@ same time.
 The CI of commit 6324063, which adds release 2.0's record and README to
 3146ab4, passed in 1,118 s (18.6 minutes) on a clean clone with an empty HOME,
 with no other run beside it.
+
+The CI of commit 6b76ae6, which adds release 2.0's release run to the
+records, passed in 983 s (16.4 minutes) on a clean clone with an empty HOME,
+with no other run beside it.
