@@ -1,7 +1,8 @@
-# gatesyn tools/synth.tcl -files LIST -sdc SDC -netlist FILE -reports DIR [-top NAME] [-parameters {NAME VALUE ..}] [-stages DIR]
-set options [dict create -top astoria_tae -parameters {}]
+# gatesyn tools/synth.tcl -files LIST -sdc SDC -netlist FILE -reports DIR [-top NAME] [-parameters {NAME VALUE ..}]
+#   [-defines {NAME=VALUE ..}] [-stages DIR]
+set options [dict create -top astoria_tae -parameters {} -defines {}]
 foreach {key value} $argv {
-  if {$key ni {-top -files -sdc -netlist -reports -parameters -stages}} {
+  if {$key ni {-top -files -sdc -netlist -reports -parameters -defines -stages}} {
     error "synth.tcl: unknown option $key"
   }
   dict set options $key $value
@@ -46,6 +47,9 @@ foreach folder [lsort -unique [lmap source $sources {file dirname $source}]] {
 }
 foreach {name value} [dict get $options -parameters] {
   lappend rtl_options -parameter $name=$value
+}
+foreach define [dict get $options -defines] {
+  lappend rtl_options -define $define
 }
 read_rtl -top $top {*}$rtl_options $sources
 

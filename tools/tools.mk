@@ -12,9 +12,9 @@ export PLATFORM_DIR
 ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
 export ROUTED_REPAIR_SCRIPT
 
-# $(call synthesize,FILE_LIST,SDC,NETLIST,REPORT_DIR,PARAMETERS,LOG)
+# $(call synthesize,FILE_LIST,SDC,NETLIST,REPORT_DIR,DEFINES,LOG), DEFINES as NAME=VALUE words
 synthesize = $(SYNTH) tools/synth.tcl -files $(1) -sdc $(2) -netlist $(3) -reports $(4) \
-  -parameters '$(5)' -stages $(basename $(3))_stages > $(6) 2>&1 || { tail -n 30 $(6); exit 1; }
+  -defines '$(5)' -stages $(basename $(3))_stages > $(6) 2>&1 || { tail -n 30 $(6); exit 1; }
 
 # $(call layout_step,SCRIPT,LOG)
 layout_step = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
@@ -35,7 +35,7 @@ EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 3600
 EQUIV_PHYSICAL_CELLS ?= FILLER* DECAP* TAPCELL*
 
-# $(call equivalence,DESIGN,STAGES,FOLDER,SOURCES,INCLUDE_DIRS,PARAMETERS)
+# $(call equivalence,DESIGN,STAGES,FOLDER,SOURCES,INCLUDE_DIRS,PARAMETERS,DEFINES)
 # DESIGN is a netlist (.v) or a layout database (.odb), STAGES the stage folder of its synthesis.
 # EQUIV_RENAME may name a file of instances to rename in the netlist first (tools/remove_ports.py).
 equivalence = set -e; \
@@ -44,7 +44,7 @@ equivalence = set -e; \
   run=$$(realpath -m $(3)); rm -rf $$run; mkdir -p $$run/in $$run/prep; \
   libs=$$(echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh); \
   $(SYNTH) ref --top $(EQUIV_TOP) $$(printf -- '--lib %s ' $$libs) \
-    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix -I ,$(5)) $(addprefix -G ,$(6)) \
+    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix -I ,$(5)) $(addprefix -G ,$(6)) $(addprefix -D ,$(7)) \
     --findings $$run/in/reference.findings -o $$run/in/reference.v $(4) > $$run/prep/reference.log 2>&1 \
     || { tail -n 30 $$run/prep/reference.log; exit 1; }; \
   case "$(1)" in \
@@ -82,14 +82,14 @@ synthesize_top = dont_use=$$(echo 'source flow/settings.tcl; puts $$dont_use_cel
 MUTANT_THREADS ?= 4
 MUTANT_BUDGET_S ?= 600
 
-# $(call mutant_equivalence,PATCH,FOLDER,SOURCES,INCLUDE_DIRS,PARAMETERS)
+# $(call mutant_equivalence,PATCH,FOLDER,SOURCES,INCLUDE_DIRS,PARAMETERS,DEFINES)
 mutant_equivalence = set -e; \
   test -f "$(1)" || { echo "mutant: no patch '$(1)'"; exit 1; }; \
   run=$$(realpath -m $(2)); rm -rf $$run; mkdir -p $$run/in $$run/prep/mutated; \
   libs=$$(echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh); \
   boxes=$$(sed -n 's/^Boxed: //p' $(1)); \
   options="--top $(EQUIV_TOP) $$(printf -- '--lib %s ' $$libs) --boxes-by-parameters \
-    $$(printf -- '--blackbox %s ' $$boxes) $(addprefix -I ,$(4)) $(addprefix -G ,$(5))"; \
+    $$(printf -- '--blackbox %s ' $$boxes) $(addprefix -I ,$(4)) $(addprefix -G ,$(5)) $(addprefix -D ,$(6))"; \
   cp --parents $(3) $(foreach dir,$(4),$(wildcard $(dir)/*.svh $(dir)/*.vh)) $$run/prep/mutated/; \
   patch -d $$run/prep/mutated -p1 -s --no-backup-if-mismatch < $(1) > $$run/prep/patch.log 2>&1 \
     || { cat $$run/prep/patch.log; echo "mutant: $(1) does not apply"; exit 1; }; \
