@@ -2,10 +2,31 @@
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
-BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/astoria_tae.toml
+
+# The level: astoria_tae, or its derivative astoria_tae_u2 at two butterfly units (make
+# LEVEL=astoria_tae_u2 ...). Each level has its design file, its sign-off configuration and a build
+# folder of its own. The derivative's design file defines BUTTERFLY_UNITS, and synthesis, the
+# flow's stamps, equivalence and every simulation take the defines from there.
+LEVELS := astoria_tae astoria_tae_u2
+LEVEL ?= astoria_tae
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS))
+endif
+ifeq ($(LEVEL),astoria_tae)
+DESIGN_JSON := design.json
+BUILD := build
+else
+DESIGN_JSON := designs/$(LEVEL).json
+BUILD := build/$(LEVEL)
+endif
+CONFIG := signoff/$(LEVEL).toml
+DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_JSON))
+ifeq ($(.SHELLSTATUS),1)
+$(error cannot read the defines of $(DESIGN_JSON))
+endif
+export FLOW_LEVEL := $(LEVEL)
 
 -include tools/tools.mk
 
@@ -32,7 +53,7 @@ MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
 
 mutant-proofs:
 	@status=0; for patch in $(MUTANT_PATCHES); do \
-	  ( $(call mutant_equivalence,$$patch,$(BUILD)/mutant_proofs/$$(basename $$patch .patch),$(filter %.sv,$(FLOW_RTL)),rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS)) ) \
+	  ( $(call mutant_equivalence,$$patch,$(BUILD)/mutant_proofs/$$(basename $$patch .patch),$(filter %.sv,$(FLOW_RTL)),rtl,,$(DEFINES)) ) \
 	    || status=1; \
 	done; exit $$status
 
@@ -61,8 +82,11 @@ layout-checks:
 	  $(MAKE) --no-print-directory $$part || status=1; \
 	done; \
 	$(MAKE) --no-print-directory gray-report vt-share equivalence LAYOUT_DB=$(FLOW)/final.odb || status=1; \
-	$(MAKE) --no-print-directory -f tests/Makefile || status=1; \
+	$(MAKE) --no-print-directory -f tests/Makefile $(TESTS_LEVEL) || status=1; \
 	exit $$status
+
+# The project's own simulations read the level's design file and write below its build folder.
+TESTS_LEVEL = DESIGN_JSON=$(ROOT)/$(DESIGN_JSON) TESTS_BUILD=$(abspath $(BUILD))/tests FLOW=$(abspath $(FLOW))
 
 # physical flow
 # Each stage has a stamp that holds the hashes of its inputs and is rewritten only when they
@@ -75,7 +99,6 @@ FLOW_SDC_FILES := $(foreach entry,$(FLOW_SDC),$(lastword $(subst =, ,$(entry))))
 FLOW_CONSTRAINTS := $(sort $(FLOW_SDC_FILES) $(wildcard $(FLOW_SDC_DIR)/*.tcl))
 FLOW_RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
-BUTTERFLY_UNITS ?= 1
 OPENROAD ?= openroad
 CONVERT ?= convert
 export FLOW_RESULTS := $(FLOW)
@@ -91,7 +114,7 @@ flow: place check-floorplan
 
 $(FLOW)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(FLOW_SDC) BUTTERFLY_UNITS=$(BUTTERFLY_UNITS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo '$(FLOW_SDC) $(DEFINES)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/stamps/synth.sha: $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl
@@ -104,7 +127,7 @@ $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sha
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
 	rm -f $(FLOW)/reports/synth_*
 	printf '%s\n' $(filter %.sv,$(FLOW_RTL)) > $(FLOW)/rtl.f
-	$(call synthesize,$(FLOW)/rtl.f,$(firstword $(FLOW_SDC_FILES)),$@,$(FLOW)/reports,BUTTERFLY_UNITS $(BUTTERFLY_UNITS),$(FLOW)/logs/1_synth.log)
+	$(call synthesize,$(FLOW)/rtl.f,$(firstword $(FLOW_SDC_FILES)),$@,$(FLOW)/reports,$(DEFINES),$(FLOW)/logs/1_synth.log)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/stamps/floorplan.sha
 	rm -f $(FLOW)/reports/2_*
@@ -154,10 +177,10 @@ SLVT_LIMIT ?= 32
 .PHONY: equivalence equivalence-synth gray-report vt-share
 
 equivalence:
-	@$(call equivalence,$(LAYOUT_DB),$(FLOW)/1_synth_stages,$(BUILD)/equivalence/$(basename $(notdir $(LAYOUT_DB))),$(filter %.sv,$(FLOW_RTL)),rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
+	@$(call equivalence,$(LAYOUT_DB),$(FLOW)/1_synth_stages,$(BUILD)/equivalence/$(basename $(notdir $(LAYOUT_DB))),$(filter %.sv,$(FLOW_RTL)),rtl,,$(DEFINES))
 
 equivalence-synth:
-	@$(call equivalence,$(FLOW)/1_synth.v,$(FLOW)/1_synth_stages,$(BUILD)/equivalence/1_synth,$(filter %.sv,$(FLOW_RTL)),rtl,BUTTERFLY_UNITS=$(BUTTERFLY_UNITS))
+	@$(call equivalence,$(FLOW)/1_synth.v,$(FLOW)/1_synth_stages,$(BUILD)/equivalence/1_synth,$(filter %.sv,$(FLOW_RTL)),rtl,,$(DEFINES))
 
 # The modes of one corner run side by side, each session on 4 threads.
 gray-report:
@@ -315,7 +338,7 @@ $(FLOW)/reports/path_classes_%.txt: $(FLOW)/final.odb scripts/path_classes.tcl
 	@cat $@
 
 scan-test: $(FLOW)/final.v
-	$(MAKE) --no-print-directory -f tests/scan/Makefile FLOW=$(abspath $(FLOW))
+	$(MAKE) --no-print-directory -f tests/scan/Makefile FLOW=$(abspath $(FLOW)) BUILD=$(abspath $(BUILD))/tests/scan
 
 clean:
 	rm -rf $(BUILD)/*
@@ -331,7 +354,7 @@ include eco/eco.mk
 .PHONY: unit check-route bad-inputs
 
 unit:
-	$(MAKE) --no-print-directory -f tests/Makefile
+	$(MAKE) --no-print-directory -f tests/Makefile $(TESTS_LEVEL)
 	UNITS="1 2 3" scripts/run_unit_fft.sh
 	$(PYTHON) tests/unit/correlator_test.py
 	$(PYTHON) tests/unit/detector_test.py

@@ -48,9 +48,20 @@ set clock_cell_instances {u_core_clock.* u_dfe_clock.* u_ring_clock.*}
 set scan_exempt_patterns {u_core_clock.* u_dfe_clock.* u_ring_clock.* u_*_reset_sync.*}
 
 # floorplan
+# Each level has an outline of its own, frozen at its first synthesis from 66% utilization of the
+# synthesized cells and macros in a 1.5:1 core, the height a whole number of rows and the width of
+# sites: astoria_tae's at the RTL freeze of release 1.0, and astoria_tae_u2's from its first
+# synthesis in release 2.1 (45,498.2 um2, runs/sizing.rst). FLOW_LEVEL names the level.
 set target_utilization 0.66
-set frozen_core_width 317.034
-set frozen_core_height 211.410
+set flow_level [expr {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "" ? $::env(FLOW_LEVEL) : "astoria_tae"}]
+set frozen_outlines {
+  astoria_tae    {317.034 211.410}
+  astoria_tae_u2 {321.570 214.380}
+}
+if {![dict exists $frozen_outlines $flow_level]} {
+  error "settings: no frozen outline for the level '$flow_level'"
+}
+lassign [dict get $frozen_outlines $flow_level] frozen_core_width frozen_core_height
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set row_height 0.270

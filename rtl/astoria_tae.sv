@@ -1,5 +1,11 @@
+// The number of butterfly units is 1 unless the design file of a derivative defines
+// BUTTERFLY_UNITS, which then sets it for synthesis, the layout and every simulation alike.
 module astoria_tae #(
+`ifdef BUTTERFLY_UNITS
+  parameter int         BUTTERFLY_UNITS = `BUTTERFLY_UNITS,
+`else
   parameter int         BUTTERFLY_UNITS = 1,
+`endif
   parameter logic [5:0] RING_NODE = 6'd1
 ) (
   input  logic [63:0] sample_data,
