@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -390,6 +391,25 @@ CASES = [
 ]
 
 
+# The two-unit set keeps every case's stimuli and events, with the expectations at 2 units. The events
+# need no change there: each PREFIX write of register_writes stays in its region of every symbol, a word
+# still waits across clock_switch's third switch, and dfe_reset still abandons slot 1's symbol 2.
+TWO_UNIT_FOLDER = "u2"
+
+
+def two_units(case):
+    twin = copy.copy(case)
+    twin.units = 2
+    twin.name = case.name.replace("_1unit", "_2unit")
+    return twin
+
+
+TWO_UNIT_CASES = [two_units(case) for case in CASES]
+
+# case sets as (folder below tests/cases, cases)
+SETS = [("", CASES), (TWO_UNIT_FOLDER, TWO_UNIT_CASES)]
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -445,19 +465,21 @@ def make(case, root=ROOT):
 
 
 def main(argv):
-    names = argv or [case.name for case in CASES]
-    results = {}
-    for case in CASES:
-        if case.name in names:
-            model, samples, lines = make(case)
+    status = 0
+    for folder, cases in SETS:
+        results = {}
+        for case in cases:
+            if argv and case.name not in argv:
+                continue
+            model, samples, lines = make(case, os.path.join(ROOT, folder))
             results[case.name] = model
-            print(f"{case.name}: {samples} samples, {lines} lines, {len(model.words)} words, "
+            print(f"{os.path.join(folder, case.name)}: {samples} samples, {lines} lines, {len(model.words)} words, "
                   f"status {model.registers.read(7):08X}")
-    if "mode_a" in results and "strobe_late" in results:
-        if [w for _, w in results["mode_a"].words] != [w for _, w in results["strobe_late"].words]:
-            print("strobe_late words differ from mode_a")
-            return 1
-    return 0
+        if "mode_a" in results and "strobe_late" in results:
+            if [w for _, w in results["mode_a"].words] != [w for _, w in results["strobe_late"].words]:
+                print(f"{os.path.join(folder, 'strobe_late')} words differ from mode_a")
+                status = 1
+    return status
 
 
 if __name__ == "__main__":
