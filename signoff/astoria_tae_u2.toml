@@ -139,3 +139,36 @@ reason = "scan flops replace the registers after the floorplan, and the chains a
 mode = "mode_a"
 
 # faults special to the derivative
+
+# The derivative's cases differ from astoria_tae's only in their timing and in the burst, so a
+# design file and a case set that disagree on the unit count would still pass most bench runs.
+# The project's simulations compare the elaborated BUTTERFLY_UNITS with config.hex line 4.
+
+# design file without its define: one unit against the two-unit cases
+[[fault]]
+name = "u2_without_define"
+patch = "tests/faults/u2_without_define.patch"
+command = "make -f tests/Makefile burst DESIGN_JSON=designs/astoria_tae_u2.json"
+says = "unit count: design 1, case 2"
+
+# bench runs reading the one-unit case set
+[[fault]]
+name = "u2_one_unit_cases"
+patch = "tests/faults/u2_one_unit_cases.patch"
+command = "make -f tests/Makefile burst DESIGN_JSON=designs/astoria_tae_u2.json"
+says = "unit count: design 2, case 1"
+
+# a two-unit case whose config.hex says one unit
+[[fault]]
+name = "u2_burst_case_one_unit"
+patch = "tests/faults/u2_burst_case_one_unit.patch"
+command = "make -f tests/Makefile burst DESIGN_JSON=designs/astoria_tae_u2.json"
+says = "unit count: design 2, case 1"
+
+# transform built with one unit under a block parameter of two; the unit count check passes, and
+# the burst at two units skips reference symbols and fails on its first word
+[[fault]]
+name = "fft_one_unit"
+patch = "tests/faults/fft_one_unit.patch"
+command = "make -f tests/Makefile burst DESIGN_JSON=designs/astoria_tae_u2.json"
+says = "BENCH FAIL: timing word 0 is"

@@ -9,10 +9,28 @@ SEED ?= 1
 
 BUILD := $(or $(TESTS_BUILD),$(realpath $(ROOT)/build)/tests)
 CELLS := $(BUILD)/kit_cells.v
-# DESIGN_JSON names another copy of the design, such as the ECO's patched sources
+# DESIGN_JSON names another design file, such as the derivative's or one of the ECO's patched sources
 DESIGN_JSON ?= $(ROOT)/design.json
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDE := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN_JSON)))
+
+# defines, unit count and case folder of the design file
+DESIGN_DEFINES := $(shell $(PYTHON) $(ROOT)/scripts/design_defines.py $(DESIGN_JSON))
+ifeq ($(.SHELLSTATUS),1)
+$(error cannot read the defines of $(DESIGN_JSON))
+endif
+DEFINE_FLAGS := $(addprefix +define+,$(DESIGN_DEFINES))
+UNITS := $(shell $(PYTHON) $(ROOT)/scripts/design_defines.py $(DESIGN_JSON) --value BUTTERFLY_UNITS --default 1)
+CASES := $(shell $(PYTHON) $(ROOT)/tests/units/case_root.py $(DESIGN_JSON))
+ifeq ($(.SHELLSTATUS),1)
+$(error cannot read the case folder of $(DESIGN_JSON))
+endif
+CASE_FOLDER := $(if $(filter /%,$(CASES)),$(CASES),$(ROOT)/$(CASES))
+UNIT_CHECK := $(ROOT)/tests/units/unit_count_check.sv
+
+# $(call units_seen,LOG): the run's unit count check must show the design file's count on both sides
+units_seen = { grep -q -x "unit count: design $(UNITS), case $(UNITS)" $(1) \
+  || { echo "unit count: the design file gives $(UNITS), the run shows: $$(grep -m 1 '^unit count:' $(1) || echo nothing)"; false; }; }
 
 CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_test_clock_mux.sv tae_clock_mux.sv)
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
@@ -39,7 +57,7 @@ $(CELLS): $(ROOT)/tests/kit_cells.py | check-tools
 	mkdir -p $(BUILD)
 	$(PYTHON) $(ROOT)/tests/kit_cells.py $@
 
-# $(call run_test,NAME,TOP,SOURCES,PASS_LINE)
+# $(call run_test,NAME,TOP,SOURCES,PASS_LINE[,LINE]), where LINE must be in the log too
 define run_test
 	mkdir -p $(BUILD)/$(1)
 	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(3) $(CELLS) $(ROOT)/tests/$(1)/$(2).sv > $(BUILD)/$(1)/sources.f
@@ -47,6 +65,7 @@ define run_test
 	  status=$$?; \
 	  grep -v -i 'warning' $(BUILD)/$(1)/run.log | tail -n 12; \
 	  test $$status -eq 0 && grep -q -x "$(4)" $(BUILD)/$(1)/run.log && ! grep -q -E "FAIL|ERROR" $(BUILD)/$(1)/run.log \
+	    $(if $(5),&& grep -q -x "$(5)" $(BUILD)/$(1)/run.log) \
 	    || { echo "$(1): FAILED (exit $$status, log $(BUILD)/$(1)/run.log)"; exit 1; }
 	@echo "$(1): passed"
 endef
@@ -80,19 +99,25 @@ clock_mux_gates: check-tools $(GATES)/clock_mux_cut.v
 	@echo "clock_mux_gates: passed"
 
 reset: check-tools $(CELLS)
-	$(call run_test,reset,tb_reset,$(RESET_SOURCES) $(MACRO_MODELS),RESET PASS)
+	$(call run_test,reset,tb_reset,$(DEFINE_FLAGS) $(RESET_SOURCES) $(MACRO_MODELS),RESET PASS,unit count: design $(UNITS))
 
-# The top-level testbench on the four-symbol burst at one butterfly unit, where capture must skip
-# and count the symbols that find no free half. The SRAM model writes whole words, as the macro does.
+# The top-level testbench on the four-symbol burst of the case folder. At one butterfly unit
+# (burst_1unit) capture must skip and count the symbols that find no free half, and at two
+# (burst_2unit) every symbol is kept. The SRAM model writes whole words, as the macro does.
 BENCH_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BURST_CASE ?= $(notdir $(patsubst %/,%,$(wildcard $(CASE_FOLDER)/burst_*unit/)))
 
 burst: check-tools $(CELLS)
 	mkdir -p $(BUILD)/burst
-	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=burst $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) \
-	  $(addprefix $(ROOT)/,$(DESIGN_FILES) $(BENCH_FILES)) > $(BUILD)/burst/sources.f
-	cd $(ROOT) && $(call simulate,$(BUILD)/burst/sources.f,tb_astoria_tae,$(SEED)) > $(BUILD)/burst/run.log 2>&1; \
-	  status=$$?; tail -n 4 $(BUILD)/burst/run.log; \
+	@test $(words $(BURST_CASE)) -eq 1 \
+	  || { echo "burst: $(CASES) holds $(words $(BURST_CASE)) burst cases ($(BURST_CASE)), not one"; exit 1; }
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(DEFINE_FLAGS) +test=burst +case=$(BURST_CASE) +cases=$(CASES) \
+	  $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) $(addprefix $(ROOT)/,$(DESIGN_FILES) $(BENCH_FILES)) $(UNIT_CHECK) \
+	  $(ROOT)/tests/units/tb_units.sv > $(BUILD)/burst/sources.f
+	cd $(ROOT) && $(call simulate,$(BUILD)/burst/sources.f,tb_units,$(SEED)) > $(BUILD)/burst/run.log 2>&1; \
+	  status=$$?; grep '^unit count:' $(BUILD)/burst/run.log; grep -v '^unit count:' $(BUILD)/burst/run.log | tail -n 4; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/burst/run.log)" = "BENCH PASS" \
+	    && $(call units_seen,$(BUILD)/burst/run.log) \
 	  || { echo "burst: FAILED (exit $$status, log $(BUILD)/burst/run.log)"; exit 1; }
 	@echo "burst: passed"
 
@@ -108,16 +133,16 @@ gray: check-tools $(CELLS)
 	@failed=0; \
 	for run in $(GRAY_RUNS); do \
 	  test_name=$${run%%:*}; restarts=$${run##*:}; \
-	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=$$test_name +gray_restarts=$$restarts $(ROOT)/tests/unit/fft_fakeram.v \
-	    $(CELLS) $(GRAY_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/gray/tb_gray.sv \
-	    > $(BUILD)/gray/$$test_name.f; \
+	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(DEFINE_FLAGS) +test=$$test_name +cases=$(CASES) \
+	    +gray_restarts=$$restarts $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) $(GRAY_SOURCES) \
+	    $(addprefix $(ROOT)/,$(BENCH_FILES)) $(UNIT_CHECK) $(ROOT)/tests/gray/tb_gray.sv > $(BUILD)/gray/$$test_name.f; \
 	  log=$(BUILD)/gray/$$test_name.log; \
 	  (cd $(ROOT) && $(call simulate,$(BUILD)/gray/$$test_name.f,tb_gray,$(SEED))) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -m 3 'GRAY FAIL at' $$log; \
-	  grep -E '^(gray:|GRAY|BENCH)' $$log | sed "s/^/$$test_name: /"; \
+	  grep -E '^(unit count:|gray:|GRAY|BENCH)' $$log | sed "s/^/$$test_name: /"; \
 	  if test $$status -eq 0 && grep -q -x 'BENCH PASS' $$log && grep -q -x 'GRAY PASS' $$log \
-	    && ! grep -q -E 'GRAY FAIL|BENCH FAIL' $$log; then \
+	    && ! grep -q -E 'GRAY FAIL|BENCH FAIL' $$log && $(call units_seen,$$log); then \
 	    echo "gray: $$test_name passed"; \
 	  else \
 	    echo "gray: $$test_name FAILED (exit $$status, log $$log)"; failed=$$((failed + 1)); \
@@ -139,17 +164,17 @@ sram_clock: check-tools $(CELLS)
 	for run in $(SRAM_CLOCK_RUNS); do \
 	  test_name=$${run%%:*}; expect=; \
 	  case $$run in *:*) expect=+sram_clock_expect=$${run#*:} ;; esac; \
-	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) +test=$$test_name $$expect $(ROOT)/tests/unit/fft_fakeram.v \
-	    $(CELLS) $(SRAM_CLOCK_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) $(ROOT)/tests/sram_clock/tb_sram_clock.sv \
-	    > $(BUILD)/sram_clock/$$test_name.f; \
+	  printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(DEFINE_FLAGS) +test=$$test_name +cases=$(CASES) $$expect \
+	    $(ROOT)/tests/unit/fft_fakeram.v $(CELLS) $(SRAM_CLOCK_SOURCES) $(addprefix $(ROOT)/,$(BENCH_FILES)) \
+	    $(UNIT_CHECK) $(ROOT)/tests/sram_clock/tb_sram_clock.sv > $(BUILD)/sram_clock/$$test_name.f; \
 	  log=$(BUILD)/sram_clock/$$test_name.log; \
 	  start=$$(date +%s); \
 	  (cd $(ROOT) && $(call simulate,$(BUILD)/sram_clock/$$test_name.f,tb_sram_clock,$(SEED))) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -m 6 'SRAM CLOCK FAIL at' $$log; \
-	  grep -E '^(sram_clock:|SRAM CLOCK PASS|SRAM CLOCK FAIL:|BENCH)' $$log | sed "s/^/$$test_name: /"; \
+	  grep -E '^(unit count:|sram_clock:|SRAM CLOCK PASS|SRAM CLOCK FAIL:|BENCH)' $$log | sed "s/^/$$test_name: /"; \
 	  if test $$status -eq 0 && grep -q -x 'BENCH PASS' $$log && grep -q -x 'SRAM CLOCK PASS' $$log \
-	    && ! grep -q -E 'SRAM CLOCK FAIL|BENCH FAIL' $$log; then \
+	    && ! grep -q -E 'SRAM CLOCK FAIL|BENCH FAIL' $$log && $(call units_seen,$$log); then \
 	    echo "sram_clock: $$test_name passed ($$(( $$(date +%s) - start )) s)"; \
 	  else \
 	    echo "sram_clock: $$test_name FAILED (exit $$status, log $$log)"; failed=$$((failed + 1)); \

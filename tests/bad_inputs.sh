@@ -14,7 +14,7 @@ python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request pin_marks lef_pins eco_masks eco_gds)
+  dfe_request unit_count u2_cases pin_marks lef_pins eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -177,9 +177,9 @@ EOF
         CLOCK_MUX_SOURCES="$sources $work/clock_mux_rtl/tae_clock_mux.sv"
       ;;
     reset)
-      # the sequencer's reset leaves timing_valid as it was
+      # the sequencer's reset leaves the held word's presence bit as it was, and with it timing_valid
       mkdir -p "$work/reset_rtl"
-      awk '/^      timing_valid <= 1.b0;$/ { next } { print }' rtl/tae_sequencer.sv > "$work/reset_rtl/tae_sequencer.sv"
+      awk '/^      word_present <= 1.b0;$/ && !done { done = 1; next } { print }' rtl/tae_sequencer.sv > "$work/reset_rtl/tae_sequencer.sv"
       if cmp -s rtl/tae_sequencer.sv "$work/reset_rtl/tae_sequencer.sv"; then
         echo "bad_inputs: reset: the fault could not be planted"
         missed=$((missed + 1))
@@ -259,6 +259,37 @@ EOF
       expect_fail sram_gate 'u_capture_p0_a0_b0 clock edge with ce_in 0' \
         make --no-print-directory -f tests/Makefile sram_clock BUILD="$work/tests" SRAM_CLOCK_RUNS=workload \
         SRAM_CLOCK_SOURCES="$(design_sources "$work/sram_gate_rtl/tae_buffers.sv")"
+      ;;
+    unit_count)
+      # the derivative's design file without its define, so that a one-unit design meets the
+      # two-unit cases, most of which give the same words at one unit
+      if ! "$python" - designs/astoria_tae_u2.json "$work/u2_no_defines.json" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+if not design.pop("defines", None):
+    sys.exit(1)
+json.dump(design, open(sys.argv[2], "w"), indent=2)
+EOF
+      then
+        echo "bad_inputs: unit_count: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail unit_count 'unit count: design 1, case 2' \
+        make --no-print-directory -f tests/Makefile burst BUILD="$work/tests" DESIGN_JSON="$work/u2_no_defines.json"
+      ;;
+    u2_cases)
+      # a copy of the case folders with one digit changed in a two-unit case's expected word
+      rm -rf "$work/u2_cases"
+      cp -r tests/cases "$work/u2_cases"
+      sed -i -e '1s/^0/1/' "$work/u2_cases/u2/burst_2unit/expected.hex"
+      if cmp -s tests/cases/u2/burst_2unit/expected.hex "$work/u2_cases/u2/burst_2unit/expected.hex"; then
+        echo "bad_inputs: u2_cases: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+      fi
+      expect_fail u2_cases 'u2/burst_2unit/expected.hex differs from a fresh generation' \
+        "$python" -m model.selftest --cases "$work/u2_cases" cases regeneration
       ;;
     lef_pins)
       # the hand-off abstract against a copy of itself with clk_hi moved by 1 um

@@ -13,6 +13,12 @@ module tb_gray;
 
   tb_astoria_tae bench ();
 
+  unit_count_check units (
+    .design_units(bench.dut.BUTTERFLY_UNITS),
+    .case_units  (bench.case_config[4]),
+    .case_path   (bench.case_path)
+  );
+
   int restarts_wanted = 0;
   initial begin
     if (!$value$plusargs("gray_restarts=%d", restarts_wanted))

@@ -139,6 +139,8 @@ module tb_reset;
   endtask
 
   initial begin
+    $display("unit count: design %0d", dut.BUTTERFLY_UNITS);
+
     // all three together, as at power-up
     #100000;
     checking = 1'b1;

@@ -16,6 +16,12 @@ module tb_sram_clock;
 
   tb_astoria_tae bench ();
 
+  unit_count_check units (
+    .design_units(bench.dut.BUTTERFLY_UNITS),
+    .case_units  (bench.case_config[4]),
+    .case_path   (bench.case_path)
+  );
+
   // scenarios the run must contain besides the traffic ones
   string expected = "";
   bit    want_switch = 0;
@@ -185,7 +191,7 @@ module tb_sram_clock;
   int armed [MACROS];
   int shift_cycles [MACROS];
 
-  final begin
+  final begin : summary
     int errors;
     int total_edges;
     int total_after_idle;
@@ -194,6 +200,12 @@ module tb_sram_clock;
     int total_shift;
     int silent;
     string line;
+
+    // a run that the unit count check stopped at its start has no traffic to count
+    if (!units.matched) begin
+      $display("SRAM CLOCK FAIL: stopped by the unit count check");
+      disable summary;
+    end
 
     collect();
 
