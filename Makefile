@@ -49,7 +49,9 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 # proofs that the mutants which no test catches change no output (tests/mutants)
-MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
+# The derivative adds the proofs of the mutants drawn only at two units (tests/mutants/u2).
+MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch)) \
+  $(if $(filter astoria_tae_u2,$(LEVEL)),$(sort $(wildcard tests/mutants/u2/*.patch)))
 
 mutant-proofs:
 	@status=0; for patch in $(MUTANT_PATCHES); do \
@@ -64,13 +66,30 @@ coverage:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off from sources: the flow to GDS, the command, then the project's own checks on
-# the layout. Every part runs even where an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS passes options to the command, such as --record or --release.
+# the whole sign-off from sources, both levels: their flows to GDS side by side, then for each level
+# the command and the project's own checks on its layout. Every part runs even where an earlier one
+# fails, and the target fails if any did. SIGNOFF_ARGS passes options to the command, such as
+# --record or --release. The sign-off runs go one at a time, each with the cores that its level's
+# memory allows.
+SIGNOFF_JOBS_astoria_tae ?= 10
+SIGNOFF_JOBS_astoria_tae_u2 ?= 6
+
+.PHONY: signoff-level $(addprefix signoff-flow-,$(LEVELS))
+
 signoff:
-	$(MAKE) --no-print-directory gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) --no-print-directory --jobs=2 $(addprefix signoff-flow-,$(LEVELS)) || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-flow-,$(LEVELS)): signoff-flow-%:
+	$(MAKE) --no-print-directory LEVEL=$* gds
+
+signoff-level:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS_$(LEVEL)) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
@@ -153,6 +172,9 @@ define check_floorplan
 	  status=$$?; grep '^check_floorplan' $(2) || tail -n 20 $(2); exit $$status
 endef
 
+# Each level's pictures carry its name after astoria_tae's (routed_u2.png).
+IMAGE_SUFFIX := $(patsubst astoria_tae%,%,$(LEVEL))
+
 # The layout is drawn large enough for every cell to show, then scaled down, which keeps the
 # picture small.
 placed-image: $(FLOW)/4_place.odb
@@ -160,7 +182,7 @@ placed-image: $(FLOW)/4_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/4_place.def LAYOUT_IMAGE=$(FLOW)/placed_full.png \
 	  $(OPENROAD) -no_init -exit scripts/placed_image.tcl > $(FLOW)/logs/placed_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW)/logs/placed_image.log; exit 1; }
-	$(CONVERT) $(FLOW)/placed_full.png -resize 800x -colors 64 doc/images/placed.png
+	$(CONVERT) $(FLOW)/placed_full.png -resize 800x -colors 64 doc/images/placed$(IMAGE_SUFFIX).png
 
 # checks of the latest layout
 # LAYOUT_DB is the database of the last stage that the flow has written, and LAYOUT_DEF the DEF
@@ -278,13 +300,27 @@ handoff: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v
 	$(KLAYOUT_PYTHON) scripts/check_abstract.py $(HANDOFF)/astoria_tae.lef $(HANDOFF)/astoria_tae.def \
 	  $(HANDOFF)/astoria_tae.gds
 	$(PYTHON) scripts/pin_table.py $(HANDOFF)/astoria_tae.def $(addprefix $(HANDOFF_WORK)/,$(addsuffix _SS.sdc,$(HANDOFF_MODES))) \
-	  --csv $(HANDOFF)/pin_order.csv --doc doc/integration.rst
+	  --csv $(HANDOFF)/pin_order.csv --doc doc/integration.rst --level $(LEVEL)
 	for net in VDD VSS; do \
 	  $(PYTHON) scripts/ir_map.py $(HANDOFF_WORK)/$${net}_voltage.csv --net $$net --convert $(CONVERT) \
 	    --image $(HANDOFF)/reports/ir_$$net.png >> $(HANDOFF)/reports/ir_$$net.txt || exit 1; \
 	done
+	if [ -n '$(DEFINES)' ]; then \
+	  printf '%s\n' '' 'These are the views of $(LEVEL), built with $(DEFINES) from $(DESIGN_JSON).' \
+	    'The cell keeps the name astoria_tae, so a top level holds either these views or those of' \
+	    'another level, never both.' >> $(HANDOFF)/README.txt; \
+	fi
 	@cat $(HANDOFF)/reports/ir_*.txt | grep -i 'worstcase ir drop\|percentage\|^ir_map'
 	@ls $(HANDOFF) $(HANDOFF)/reports
+
+# The pins of this level's hand-off against another level's pin table, by default astoria_tae's: the
+# same pins on each edge and layer in the same order, direction and size, and the shift of each.
+REFERENCE_PINS ?= build/handoff/pin_order.csv
+
+.PHONY: pin-offsets
+pin-offsets:
+	$(PYTHON) scripts/pin_table.py $(HANDOFF)/astoria_tae.def $(addprefix $(HANDOFF_WORK)/,$(addsuffix _SS.sdc,$(HANDOFF_MODES))) \
+	  --csv $(HANDOFF_WORK)/pin_order.csv --reference $(REFERENCE_PINS)
 
 # The hand-off abstract is a drop-in for an earlier release's when its size and pins are the same.
 # REFERENCE_LEF names that release's abstract, which its own make handoff writes.
@@ -303,7 +339,7 @@ routed-image: $(FLOW)/final.odb
 	  || { tail -n 20 $(FLOW)/logs/routed_image.log; exit 1; }
 	$(PYTHON) scripts/pin_overlay.py $(FLOW)/final.def $(FLOW)/routed_full.png --convert $(CONVERT) \
 	  $(addprefix --clock ,$(CLOCK_PORTS))
-	$(CONVERT) $(FLOW)/routed_full.png -resize 800x -colors 64 doc/images/routed.png
+	$(CONVERT) $(FLOW)/routed_full.png -resize 800x -colors 64 doc/images/routed$(IMAGE_SUFFIX).png
 
 # Clock reports, one session a corner. A report counts only with a section for every mode and a
 # passing result; one that misses stays beside the target as .new.

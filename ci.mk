@@ -6,11 +6,13 @@ CI_LOGS := $(BUILD)/ci
 CI_SIGNOFF_CORES ?= 3
 CI_EQUIV_THREADS ?= 3
 
-# Thread counts are chosen for 15 cores. The flow takes the 8 threads of its settings through
-# routing, and its checks then run one session at a time at up to 8. Beside the flow run the early
-# sign-off on the placed DEF (3 cores), the sign-off groups one after another (3) and the
-# simulations (one or two). Beside the routed checks run the crossing reports (4) and, once the
-# sign-off groups and simulations are done, the equivalence proof (3).
+# Thread counts are chosen for 15 cores. Each level's flow takes the 8 threads of its settings
+# through routing, at which its results repeat exactly, so the two flows side by side ask for one
+# thread more than the cores. Each level's checks then run one session at a time.
+# Beside the flows run each level's early sign-off on the placed DEF (3 cores), astoria_tae's
+# sign-off groups one after another (3), the derivative's bench (3) and the simulations (one or
+# two). Beside the routed checks run the crossing reports (4) and, once the sign-off groups and
+# simulations are done, the equivalence proofs (3 each).
 # The sign-off targets pass CONFIG right after "run", so the core count travels with it.
 CI_SIGNOFF = CONFIG='$(CONFIG) -j $(CI_SIGNOFF_CORES)'
 CI_ROUTED = LAYOUT_DB=$(FLOW)/final.odb
@@ -32,15 +34,33 @@ ci_clock-report-route := clock-report-route
 ci_gray-report := gray-report $(CI_ROUTED)
 ci_vt-share := vt-share $(CI_ROUTED)
 
-CI_PARTS := model-check bench coverage mutants unit flow route early equivalence \
-  gds check-route scan-test floorplan clock-report-route gray-report vt-share
+# the derivative at two butterfly units, in its own build folder: its bench on the two-unit cases,
+# the simulations at two units, and its layout through routing with the same checks of the
+# flow as astoria_tae's
+U2 := LEVEL=astoria_tae_u2
+U2_FLOW := build/astoria_tae_u2/flow
+CI_SIGNOFF_U2 = $(U2) CONFIG='signoff/astoria_tae_u2.toml -j $(CI_SIGNOFF_CORES)'
+ci_u2-bench := bench $(CI_SIGNOFF_U2)
+ci_u2-unit := unit $(U2)
+ci_u2-flow := flow $(U2)
+ci_u2-route := repair $(U2)
+ci_u2-early := early $(CI_SIGNOFF_U2)
+ci_u2-equivalence := equivalence $(U2) LAYOUT_DB=$(U2_FLOW)/final.odb EQUIV_THREADS=$(CI_EQUIV_THREADS)
+ci_u2-check-route := check-route $(U2)
+ci_u2-scan-test := scan-test $(U2)
+ci_u2-floorplan := check-floorplan-route $(U2)
 
-.PHONY: ci ci-parts ci-layout ci-crossings ci-others ci-signoff-groups ci-simulations $(addprefix ci-,$(CI_PARTS))
+CI_PARTS := model-check bench coverage mutants unit flow route early equivalence \
+  gds check-route scan-test floorplan clock-report-route gray-report vt-share \
+  u2-bench u2-unit u2-flow u2-route u2-early u2-equivalence u2-check-route u2-scan-test u2-floorplan
+
+.PHONY: ci ci-parts ci-layout ci-crossings ci-others ci-signoff-groups ci-simulations ci-u2-layout ci-u2-others \
+  $(addprefix ci-,$(CI_PARTS))
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
 	@status=0; \
-	$(MAKE) --no-print-directory --keep-going --jobs=5 --output-sync=line ci-parts || status=1; \
+	$(MAKE) --no-print-directory --keep-going --jobs=10 --output-sync=line ci-parts || status=1; \
 	echo "ci: part, start and end in seconds from the start, result"; \
 	start=$$(cat $(CI_LOGS)/start); \
 	for part in $(CI_PARTS); do \
@@ -54,7 +74,9 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-ci-parts: ci-layout ci-crossings ci-early ci-others
+ci-parts: ci-layout ci-crossings ci-early ci-others ci-u2-layout ci-u2-early ci-u2-others
+ci-u2-layout: ci-u2-flow .WAIT ci-u2-route .WAIT ci-u2-check-route .WAIT ci-u2-scan-test .WAIT ci-u2-floorplan
+ci-u2-others: ci-u2-bench .WAIT ci-u2-unit .WAIT ci-u2-equivalence
 ci-layout: ci-flow .WAIT ci-route .WAIT ci-gds .WAIT ci-check-route .WAIT ci-scan-test \
   .WAIT ci-floorplan .WAIT ci-clock-report-route
 ci-crossings: ci-gray-report .WAIT ci-vt-share
@@ -63,6 +85,8 @@ ci-signoff-groups: ci-bench .WAIT ci-coverage .WAIT ci-mutants
 ci-simulations: ci-model-check .WAIT ci-unit
 
 ci-route ci-early: ci-flow
+ci-u2-route ci-u2-early: ci-u2-flow
+ci-u2-equivalence ci-u2-check-route ci-u2-scan-test ci-u2-floorplan: ci-u2-route
 ci-gds: ci-route
 ci-equivalence ci-check-route ci-scan-test ci-floorplan ci-clock-report-route ci-gray-report ci-vt-share: \
   ci-route

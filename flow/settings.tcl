@@ -1,3 +1,7 @@
+# level
+# FLOW_LEVEL names the level: astoria_tae, or its derivative astoria_tae_u2.
+set flow_level [expr {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "" ? $::env(FLOW_LEVEL) : "astoria_tae"}]
+
 # platform
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
@@ -51,9 +55,8 @@ set scan_exempt_patterns {u_core_clock.* u_dfe_clock.* u_ring_clock.* u_*_reset_
 # Each level has an outline of its own, frozen at its first synthesis from 66% utilization of the
 # synthesized cells and macros in a 1.5:1 core, the height a whole number of rows and the width of
 # sites: astoria_tae's at the RTL freeze of release 1.0, and astoria_tae_u2's from its first
-# synthesis in release 2.1 (45,498.2 um2, runs/sizing.rst). FLOW_LEVEL names the level.
+# synthesis in release 2.1 (45,498.2 um2, runs/sizing.rst).
 set target_utilization 0.66
-set flow_level [expr {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "" ? $::env(FLOW_LEVEL) : "astoria_tae"}]
 set frozen_outlines {
   astoria_tae    {317.034 211.410}
   astoria_tae_u2 {321.570 214.380}

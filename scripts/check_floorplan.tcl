@@ -52,9 +52,13 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# The outline holds 66% of the synthesized cells and macros. Scan flops, repair, the tree, hold
+# buffers and spares add 4.7 points to astoria_tae and 5.3 to the derivative by the routed layout,
+# so the band reaches 6 points above the target.
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-if {abs($utilization - $target_utilization) > 0.04} {
-  fail [format "utilization %.1f %% is not within 4 points of %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {$utilization < $target_utilization - 0.04 || $utilization > $target_utilization + 0.06} {
+  fail [format "utilization %.1f %% is not within 4 points below and 6 above %.0f %%" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}]]
 }
 if {abs($core_width - $frozen_core_width) > 0.001 || abs($core_height - $frozen_core_height) > 0.001} {
   fail [format "core %.3f x %.3f um is not the frozen %.3f x %.3f um" $core_width $core_height \
