@@ -376,3 +376,69 @@ database)::
     compare_lef_pins: pass (273 pins with 321 shapes and the size 321.354 x 215.73 um equal)
 
 The trial did not run at TT and FF for release 2.0.
+
+Two-unit derivative
+-------------------
+
+The trial ran on the hand-off views of ``astoria_tae_u2``, written by ``make
+LEVEL=astoria_tae_u2 handoff`` from the derivative's routed layout (final
+DEF with the SHA-256 ``b38a8b174101``) into ``build/astoria_tae_u2/handoff``
+(run record "Hand-off views of the two-unit derivative"). The top links the
+derivative's netlist, abstract and Liberty views under the one cell name
+``astoria_tae``, so the trial's scripts are unchanged, and only its picture
+carries the level's suffix::
+
+    make LEVEL=astoria_tae_u2 trial TRIAL_CORNERS="SS FF"
+
+It exited 0 in 193 s on 4 threads, with the trial in
+``build/astoria_tae_u2/trial``::
+
+    compare_views: astoria_tae, 273 LEF pins with 321 shapes, 273 GDS pins with 321 shapes, 0 differences
+    route: global routing overflow 0
+    route: router violations 0
+    check_block: 271 of 271 signal pins reached
+    check_block: supply VDD on M9, 15 of 15 pin shapes under a top strap
+    check_block: supply VSS on M9, 15 of 15 pin shapes under a top strap
+    check_block: pass
+    compare_slack: pass
+
+The block sits at (69.120, 60.480) um in R0 in the same 460.080 x 336.960 um
+die, which leaves 65.1 um on its east side and 57.8 um on its north. The grid
+offsets came out as for ``astoria_tae`` (M8 20.029 um, M9 7.069 um), since the
+first supply shapes lie at the same place, and 30 top straps were drawn across
+the block. The top kept its 531 synthesized cells. Hold repair inserted 2,081
+buffers in the functional modes and 406 in shift (2,014 and 341 on release
+2.0's views), and the top routed 24,504 um of wire.
+
+Every path to and from the block's pins that the top times meets setup and
+hold in every group, mode and corner. The rows below are the tightest at the
+top, against the same rows of the release 2.0 run at SS (ps):
+
+==============  =====  ======  ======  ==================  ==================
+Group           Mode   Check   Corner  Top / block, u2     Top / block, 2.0
+==============  =====  ======  ======  ==================  ==================
+east outputs    A      setup   SS      52.3 / 49.2         166.4 / 140.7
+east inputs     A      setup   SS      150.9 / 33.3        166.3 / 36.4
+east outputs    B      hold    SS      71.7 / 67.3         50.4 / 87.5
+scan outputs    shift  hold    SS      59.8 / 138.5        79.4 / 126.6
+scan outputs    shift  hold    FF      8.4 / 70.1          not run
+east outputs    B      hold    FF      26.4 / 15.9         not run
+east inputs     A      hold    FF      33.2 / 33.9         not run
+==============  =====  ======  ======  ==================  ==================
+
+The east outputs in mode A at SS are the derivative's thinnest row. The
+block's own slack of the 270 ps output budget is 49.2 ps, against 140.7 ps on
+release 2.0's views, so the timing-word registers leave the derivative later
+in the cycle, and the top keeps only 3.1 ps more than the block. The scan
+outputs in shift at FF hold by 8.4 ps at the top, 61.7 ps less than the
+block's own timing of the budget. That figure depends on the top's
+``scan_clk`` tree and hold repair, and the trial did not look into it. Both
+rows pass, but a top level whose ``timing_word`` receiver is clocked later, or
+whose scan path is faster, has less to spend on the derivative than on
+``astoria_tae``.
+
+.. image:: images/placement_trial_u2.png
+   :width: 560
+
+Not run for the derivative: the trial at TT, orientation MX, and the items
+listed under Not run above.

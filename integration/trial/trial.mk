@@ -100,4 +100,4 @@ trial-image: $(TRIAL)/4_route.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TRIAL)/4_route.def LAYOUT_IMAGE=$(TRIAL)/trial_full.png \
 	  $(OPENROAD) -no_init -exit $(TRIAL_DIR)/image.tcl > $(TRIAL)/logs/image.log 2>&1 \
 	  || { tail -n 20 $(TRIAL)/logs/image.log; exit 1; }
-	$(CONVERT) $(TRIAL)/trial_full.png -resize 800x -colors 64 runs/images/placement_trial.png
+	$(CONVERT) $(TRIAL)/trial_full.png -resize 800x -colors 64 runs/images/placement_trial$(IMAGE_SUFFIX).png
