@@ -387,7 +387,11 @@ include eco/eco.mk
 # and the routed check fails on overflow, router violations or negative slack that the pending
 # list does not give. The crossing, threshold-voltage and equivalence checks read the routed
 # database.
-.PHONY: unit check-route bad-inputs
+.PHONY: unit simulations check-route bad-inputs
+
+# the block simulations alone, for a level whose units are tested by astoria_tae's unit part
+simulations:
+	$(MAKE) --no-print-directory -f tests/Makefile $(TESTS_LEVEL)
 
 unit:
 	$(MAKE) --no-print-directory -f tests/Makefile $(TESTS_LEVEL)

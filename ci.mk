@@ -41,7 +41,7 @@ U2 := LEVEL=astoria_tae_u2
 U2_FLOW := build/astoria_tae_u2/flow
 CI_SIGNOFF_U2 = $(U2) CONFIG='signoff/astoria_tae_u2.toml -j $(CI_SIGNOFF_CORES)'
 ci_u2-bench := bench $(CI_SIGNOFF_U2)
-ci_u2-unit := unit $(U2)
+ci_u2-simulations := simulations $(U2)
 ci_u2-flow := flow $(U2)
 ci_u2-route := repair $(U2)
 ci_u2-early := early $(CI_SIGNOFF_U2)
@@ -52,7 +52,7 @@ ci_u2-floorplan := check-floorplan-route $(U2)
 
 CI_PARTS := model-check bench coverage mutants unit flow route early equivalence \
   gds check-route scan-test floorplan clock-report-route gray-report vt-share \
-  u2-bench u2-unit u2-flow u2-route u2-early u2-equivalence u2-check-route u2-scan-test u2-floorplan
+  u2-bench u2-simulations u2-flow u2-route u2-early u2-equivalence u2-check-route u2-scan-test u2-floorplan
 
 .PHONY: ci ci-parts ci-layout ci-crossings ci-others ci-signoff-groups ci-simulations ci-u2-layout ci-u2-others \
   $(addprefix ci-,$(CI_PARTS))
@@ -76,7 +76,7 @@ ci:
 
 ci-parts: ci-layout ci-crossings ci-early ci-others ci-u2-layout ci-u2-early ci-u2-others
 ci-u2-layout: ci-u2-flow .WAIT ci-u2-route .WAIT ci-u2-check-route .WAIT ci-u2-scan-test .WAIT ci-u2-floorplan
-ci-u2-others: ci-u2-bench .WAIT ci-u2-unit .WAIT ci-u2-equivalence
+ci-u2-others: ci-u2-bench .WAIT ci-u2-simulations .WAIT ci-u2-equivalence
 ci-layout: ci-flow .WAIT ci-route .WAIT ci-gds .WAIT ci-check-route .WAIT ci-scan-test \
   .WAIT ci-floorplan .WAIT ci-clock-report-route
 ci-crossings: ci-gray-report .WAIT ci-vt-share

@@ -13,7 +13,7 @@ eco=${ECO:-build/whatif}
 python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
-cases=(vt_share floorplan spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
+cases=(vt_share floorplan floorplan_u2 spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
   dfe_request unit_count u2_cases pin_marks lef_pins eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
@@ -84,6 +84,16 @@ for case in "${cases[@]}"; do
         "$flow/4_place.def" > "$work/floorplan.def"
       expect_fail floorplan 'u_estimate_2.u_macro is R90' \
         env FLOORPLAN_DEF="$work/floorplan.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
+      ;;
+    floorplan_u2)
+      # the derivative alone: a north-tier SRAM moved down onto the south tier's row
+      u2_flow=${U2_FLOW:-build/astoria_tae_u2/flow}
+      need "$u2_flow/4_place.def"
+      sed -E -e '/u_buffers\.u_estimate_0\.u_macro fakeram_256x128/s/\( ([0-9]+) [0-9]+ \) FS ;/( \1 2160 ) FS ;/' \
+        "$u2_flow/4_place.def" > "$work/floorplan_u2.def"
+      cp "$u2_flow/scan_chains.txt" "$work/scan_chains.txt"
+      expect_fail floorplan_u2 'u_estimate_0.u_macro is MX, the south tier allows' \
+        env FLOW_LEVEL=astoria_tae_u2 FLOORPLAN_DEF="$work/floorplan_u2.def" "$openroad" -no_init -exit scripts/check_floorplan.tcl
       ;;
     spares)
       # the channel clusters moved onto the band's first cluster
