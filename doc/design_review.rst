@@ -13,7 +13,10 @@ reading the plan of release 1.1 against the requirements, by reading only. Rows 
 from reading the plan of release 1.2 (the functional ECO of faults E1 to E4, listed in the
 specification, section Releases) against the requirements, by reading only. Rows 30 to 33 come
 from reading the plan of release 2.0 against the requirements and against release 1.2's RTL,
-interface document and run records, by reading only.
+interface document and run records, by reading only. Rows 34 to 38 come from reading the plan
+of release 2.1, the derivative ``astoria_tae_u2`` at two butterfly units (specification,
+section Releases), against the requirements and against release 2.0's layout, checks and
+hand-off, by reading only.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +441,91 @@ interface document and run records, by reading only.
      - the timing report of that run (``make whatif-eco``), in the run
        record of the functional ECO
      - yes
+   * - 34
+     - Derivative outline and the aspect rule. Kept at ``astoria_tae``'s core
+       width of 317.034 um, the derivative's 45,498.2 um2 of cells and
+       macros at 66% need a core 217.4 um tall, an aspect of 1.458, which the
+       floorplan check rejects against 1.5 within 0.02.
+     - serious
+     - A 1.5:1 core at 66% of the derivative's first synthesis, 321.570 x
+       214.380 um in whole rows and sites, frozen as the derivative's own
+       outline beside ``astoria_tae``'s. The floorplan check holds the aspect
+       at 1.5 for both levels, each against its own outline.
+     - the floorplan check on the derivative's routed DEF with its own
+       outline (``make LEVEL=astoria_tae_u2 check-floorplan-route``)
+     - yes, passed on layout run U1 at aspect 1.500 and utilization 71.3%.
+       The placed DEF had failed the former band of 66% within 4 points at
+       70.6%, and the check now takes 62% to 72%.
+   * - 35
+     - Hand-off views under two cell names. The design's top stays
+       ``astoria_tae``, so the derivative's netlist, DEF and SPEF name that
+       cell, while views written as ``astoria_tae_u2`` would name another. A
+       top level that links the netlist against such an abstract and timing
+       views finds no cell for its instance, and views of both levels written
+       into ``build/handoff`` replace each other, since each file carries the
+       cell name.
+     - serious
+     - Every view of the derivative keeps the cell name ``astoria_tae`` and
+       goes to a folder of its own, ``build/astoria_tae_u2/handoff``, whose
+       ``README.txt`` names the level and its define. A top level takes every
+       view from one folder (integration notes, section Two-unit derivative).
+     - the placement trial on the derivative's views (``make
+       LEVEL=astoria_tae_u2 trial TRIAL_CORNERS="SS FF"``), run record
+       "Placement trial at a top level", section Two-unit derivative
+     - yes, passed at SS and FF, with 271 of 271 signal pins reached and
+       every path to and from the block's pins met
+   * - 36
+     - CI leaves the derivative's layout untested. CI built and checked
+       ``astoria_tae``'s layout alone, so a change that breaks only the
+       derivative, such as a macro moved off its tier in the derivative's
+       layout, passes CI and is first seen at a release sign-off.
+     - moderate
+     - CI builds the derivative in its own build folder beside
+       ``astoria_tae``: the flow through detailed routing and the routed
+       repair, the early sign-off run, the floorplan and chain check, the
+       route check, the scan shift test, equivalence, the derivative's bench
+       on the two-unit cases and the project's simulations at two units.
+     - the ``u2`` parts of CI (``ci.mk``)
+     - in ``ci.mk``, not yet run as a whole CI. On layout run U1 the flow and
+       repair, the floorplan check on the routed DEF, the scan shift test
+       (2,001 bits over 16 chains) and sign-off run s1 with its bench and
+       equivalence passed, and so did the project's simulations at two
+       units. The early sign-off run and the route check were not run on the
+       derivative. The bad input ``floorplan_u2`` moves a north-tier SRAM
+       onto the south tier in the derivative's placed layout alone, and the
+       floorplan check fails on it (``u_estimate_0.u_macro is MX, the south
+       tier allows R0 MY``).
+   * - 37
+     - The project's simulations run one unit. They compiled the design's
+       files without defines, so with the derivative's design file the
+       reset, burst, Gray pointer and SRAM clock runs elaborate one unit. Ten
+       of the twelve two-unit cases give the same words at one unit, only
+       later, so most of these runs would pass on the wrong build.
+     - moderate
+     - The simulations take the defines from the design file, and a unit
+       count check (``tests/units``) fails where the elaborated
+       ``BUTTERFLY_UNITS`` differs from the design file's count or from
+       line 4 of the case's ``config.hex``.
+     - bad input ``unit_count`` (``tests/bad_inputs.sh``): the burst with the
+       derivative's design file stripped of its define, and the sign-off faults
+       ``u2_without_define``, ``u2_one_unit_cases``,
+       ``u2_burst_case_one_unit`` and ``fft_one_unit``
+     - yes. ``unit_count`` failed with "unit count: design 1, case 2", and
+       sign-off run s1 caught all four faults.
+   * - 38
+     - The two-unit cases stand outside the project's folder and its
+       self-test. A change of the model or an edit that alters a two-unit
+       expected word goes unseen, and a clean clone has no two-unit cases to
+       run.
+     - minor
+     - ``model.make_cases`` writes both sets from the same stimuli in one
+       run, the two-unit set into ``tests/cases/u2``, and the self-test
+       regenerates both sets and compares them byte for byte.
+     - bad input ``u2_cases``: one changed byte of
+       ``u2/burst_2unit/expected.hex`` in a copy of the case folders
+     - yes. The self-test failed on it, in its case run and in its
+       regeneration ("u2/burst_2unit/expected.hex differs from a fresh
+       generation").
 
 The reviews found no fault in the bank map (every radix-4 block of every pass
 in four banks), the memory capacities, the six ping-pong passes ending in the

@@ -5,7 +5,9 @@ Astoria-TAE estimates the downlink timing and carrier frequency of a
 non-terrestrial 5G handset from the reference symbols of each slot, and
 issues the next slot's uplink timing advance and frequency precompensation as
 one 64-bit timing word. It is one flat hardened block, ``astoria_tae``, in
-ASAP7, with 24 single-port SRAM macros (``fakeram_256x128``).
+ASAP7, with 24 single-port SRAM macros (``fakeram_256x128``). A derivative
+level, ``astoria_tae_u2``, is the same RTL built with two butterfly units in
+place of one (see Units).
 
 The core runs from ``clk_hi`` (1474.56 MHz) in mode A, with 30 kHz
 subcarriers at 122.88 Msps, and from ``clk_lo`` (737.28 MHz) in mode B, with
@@ -20,10 +22,44 @@ insertion budget between two trees.
 Units
 -----
 
-The sizing parameter ``BUTTERFLY_UNITS`` of ``astoria_tae`` sets the number
-of butterfly units. It was planned at 2 and is accepted from 1 to 3. It is 1,
-the setting whose synthesized cell count (about 76,000) lies nearest the
-planned 82,000 instances; 2 units give about 94,000.
+The sizing parameter ``BUTTERFLY_UNITS`` sets the number of butterfly units.
+It was planned at 2 and is accepted from 1 to 3. The RTL's default is 1, the
+setting whose synthesized cell count at sizing (about 76,000) lay nearest the
+planned 82,000 instances, against about 94,000 at 2 units. Two levels are
+built from the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+     - Set by
+     - Cells
+     - Registers
+     - Area (um2, macros included)
+   * - ``astoria_tae``
+     - 1
+     - the RTL's default, ``design.json`` defines nothing
+     - 71,622
+     - 14,197
+     - 43,112
+   * - ``astoria_tae_u2``
+     - 2
+     - ``BUTTERFLY_UNITS`` = 2 in ``designs/astoria_tae_u2.json``
+     - 89,660
+     - 16,527
+     - 45,498.2
+
+Cells, registers and area are those of synthesis from release 2.1's sources
+with the constraints of mode A. The netlist of ``astoria_tae`` is
+byte for byte the one that release 2.0 signed off. The derivative's define is
+given once, in its design file, and synthesis, the flow, equivalence,
+sign-off and every project simulation take it from there. The project's
+simulations fail where the elaborated unit count differs from the design
+file's, and those that run cases also where it differs from the count that
+the case set assumes (line 4 of ``config.hex``), because most cases give the
+same words at either count. Without the define, the RTL builds and simulates
+as ``astoria_tae``.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +522,11 @@ kept before it is done.
      - 32,300
      - 59,000 (limit 80,000)
 
+The table gives the schedule's estimates. On the testbench ``astoria_tae_u2``
+takes 34,100 core cycles a reference symbol and 34,116 from the slot's last
+reference sample to the timing word, and ``astoria_tae`` 58,580 and 64,490
+(the integration notes, section Two-unit derivative).
+
 A hypothesis pass reads one capture word and writes one scratch word a
 cycle. Output word ``W`` holds bins ``k0 + 1024m`` in lane ``m``, with
 ``k0 = digitrev5(W)``, and needs input word ``digitrev5((k0 + h) mod 1024)``
@@ -500,8 +541,10 @@ Capture decides at the first sample after a reference symbol's prefix. If
 neither half is free then, the whole symbol is skipped and counted in
 ``STATUS``. At 1 unit a symbol takes longer than a symbol period, and a
 kept symbol waits for the engine while the one before it is processed, so
-every third reference symbol of a burst is skipped. Each kept symbol carries
-its slot number, symbol index and prefix length.
+every third reference symbol of a burst is skipped. At 2 units a symbol
+takes less than a symbol period, so a half is always free at a decision and
+no reference symbol is skipped. Each kept symbol carries its slot number,
+symbol index and prefix length.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -1306,6 +1349,72 @@ with the fillers, not in the utilization, and reports their count and area
 apart. The kit's timing and power views hold no decap cell, so power
 analysis leaves the decaps out and gives no leakage figure for them.
 
+Two-unit derivative
+~~~~~~~~~~~~~~~~~~~
+
+``astoria_tae_u2`` has an outline of its own, derived by the same rule from
+its first synthesis and frozen. Its 45,498.2 um2 of cells and macros at 66%
+give a core of 68,936.7 um2. At 1.5:1, in whole rows of 0.270 um and whole
+sites of 0.054 um, that is 321.570 x 214.380 um (794 rows of 5,955 sites),
+an aspect of 1.5000. With the 2.16 um margin the die is 325.890 x 218.700 um,
+or 71,272 um2, and the derivative's sign-off goal holds its die area at
+71,273 um2 at most. ``astoria_tae`` keeps its outline (core 317.034 x
+211.410 um, die 321.354 x 215.730 um, 69,326 um2).
+
+The tiers keep ``astoria_tae``'s order, pairing, 11 um pin channels and
+10 um centre gaps. The added width goes to the west and east columns, 22.5 um
+each against 20.2, and the added height to the band between the tiers, 46.3 um
+high against 43.4. Capture sits in the west column and the sequencer in the
+east, with the medians of their registers at x 46 and 313 um.
+
+The 271 signal pins keep their edges, layers, order, directions and sizes,
+and each group stays centred on its edge, on its layer's tracks. Each group
+therefore moves by half the change in its edge's length, rounded to the
+layer's pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Offset from ``astoria_tae`` (um)
+   * - west and east
+     - M4
+     - +1.488 in y
+   * - south
+     - M5
+     - +2.256 in x
+   * - north
+     - M5
+     - +2.256 in x
+   * - north
+     - M7
+     - +2.304 in x
+
+The integration notes, section Two-unit derivative, give both outlines, the
+ports of each group and the derivative's pin table.
+
+The butterfly units are not placed at the band's centre as planned. In layout
+run U1 the timing-driven placer puts unit 0 around x 82 um and unit 1 around
+x 200 um, either side of the centre at x 162.9 um, because each unit reads the
+capture macros along the whole of both tiers. With the units' registers held
+between the scratch macros, in one region each side of the centre gap or in
+one region for both, setup in mode A at placement fell from +56.1 ps to
+-18.8 and -20.8 ps, and the repair placed 10,112 and 14,546 buffers against
+2,388. The free placement is kept, and the placement at the centre is listed
+open (run record "Layout of the derivative at two butterfly units").
+
+Routed utilization is 71.3%, against 69.0% in ``astoria_tae``. Scan flops,
+repair buffers, the clock tree, hold buffers and spares add 5.3 points after
+synthesis in the derivative and 4.7 in ``astoria_tae``, so the floorplan check
+takes a utilization from 4 points below to 6 above the 66% target (62% to
+72%), where it held 66% within 4 points before. It holds the aspect at 1.5
+within 0.02 in both levels, each against its own frozen outline.
+
+Spares stand in 67 clusters, 1,407 cells in all, and the worst register lies
+23.9 um from a cluster and 24.4 um from a spare flop. The decaps number
+39,827 in 10,063 um2, 14.6% of the core.
+
 Scan and test
 -------------
 
@@ -1377,3 +1486,77 @@ The targets of release 2.0 are these:
   at most 1,733 hold buffers, counted by class,
 - power in mode A at TT of at most 70.1 mW, with mode B stated,
 - release 1.2's outline, pins and macro places (die 321.354 x 215.730 um).
+
+Release 2.1 adds the level ``astoria_tae_u2``, the same RTL at two butterfly
+units (see Units and Two-unit derivative). ``astoria_tae``
+is unchanged, and its synthesized netlist is byte for byte release 2.0's. The
+derivative has its own design file, outline, sign-off configuration and
+build folder (``build/astoria_tae_u2``), and ``make LEVEL=astoria_tae_u2``
+builds it. ``make signoff`` signs off both levels, and CI builds and checks
+the derivative's layout beside ``astoria_tae``'s. Its hand-off views keep
+the cell name ``astoria_tae`` in ``build/astoria_tae_u2/handoff``, so a top
+level holds one level or the other (the integration notes, section Two-unit
+derivative). The placement trial at SS and FF links the derivative's
+netlist, abstract and Liberty views and passes.
+
+Sign-off run s1 on layout run U1 of the derivative passed every check but
+the record, which has no row for the level yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``astoria_tae_u2``
+     - Target or limit
+   * - setup in mode A at SS
+     - +33.2 ps
+     - at least +29.9 ps
+   * - setup in mode B and shift at SS
+     - +143.3 and +240.2 ps
+     - no negative slack
+   * - hold at FF
+     - +12.4 ps
+     - at least +11.4 ps
+   * - power in mode A at TT
+     - 71.84 mW
+     - at most 90 mW
+   * - power in mode B at TT
+     - 57.22 mW
+     - stated
+   * - static IR drop
+     - 0.82%
+     - at most 2%
+   * - clock in mode A at SS: port and mux, tree, insertion
+     - 104.4, 262.7 and 367.1 ps
+     - 110, 270 and 380 ps
+   * - skew, and clock at the early output registers
+     - 21.3 and 265.5 ps
+     - 60 and 290 ps
+   * - hold buffers (SRAM inputs, scan shift, functional)
+     - 3,129 (0, 2,656, 473)
+     - about 1,972 to 2,020, release 2.0's 1,694 scaled by registers
+   * - core cycles a reference symbol, and from the slot's last reference
+       sample to the timing word
+     - 34,100 and 34,116
+     - 40,000 and 48,000
+   * - line and branch coverage
+     - 99.1% and 98.6%
+     - 90%
+   * - mutants caught, all modules and control logic
+     - 26 of 30 and 16 of 20
+     - 26 and 14
+
+These are open in release 2.1:
+
+- The butterfly units are not placed at the band's centre (see Two-unit
+  derivative).
+- The hold buffers are over their bar. A scan chain reorder leaf by leaf
+  behind the tree (layout run U2) gave 1,006, 504 of them on scan shift, but
+  a third hold buffer on ``timing_ready`` into ``word_queued`` took setup in
+  mode A to +9.0 ps in the flow, so U2 was not adopted.
+- The sign-off record has no row for the derivative.
+- The testbench took 39.2 s and 33.7 s in two runs, summed from their logs,
+  and 45 s in sign-off run s1 on a loaded machine, against an aim of 40 s.
+
+Eight mutants survive at two units, six of them as at one unit, and
+``tests/mutants/README.rst`` (section Two butterfly units) gives the reasons.

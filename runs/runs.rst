@@ -261,6 +261,42 @@ a core exists.
      - 0
      - 0 (router)
      - sign-off +33.4 / +139.9, hold +13.4; 1,694 hold buffers; the eight runs of release 2.0 are in its layout record
+   * - astoria_tae_u2 first synthesis, 2 units
+     - 8bbf341
+     - synthesis
+     - -285 / not run
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 45,498; outline 321.570 x 214.380 um from it
+   * - U1, astoria_tae_u2 on release 2.0's flow
+     - 8bbf341 with the level's build folder
+     - repair stage, GDS
+     - repair +32.4 / +139.4
+     - 0
+     - repair +15.0
+     - 0
+     - 0 (router)
+     - sign-off +33.2 / +143.3, hold +12.4, 71.84 mW; 3,129 hold buffers; routed utilization 71.3%
+   * - U1 region trials, unit registers held between the scratch macros
+     - not committed
+     - placement
+     - -18.8 and -20.8 / not recorded
+     - -719 and -901
+     - not run
+     - not run
+     - not run
+     - 10,112 and 14,546 buffers added by repair; set aside
+   * - U2, chains reordered leaf by leaf behind the tree
+     - not committed
+     - repair stage, GDS
+     - repair +9.0 / +152.9
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - 1,006 hold buffers (504 scan shift); a third hold buffer on timing_ready; set aside
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
@@ -268,5 +304,5 @@ first-route, scan-port and first sign-off records in this folder, the power
 grid, score and fraction, closure and final sign-off records, the clock mux
 switching, Gray pointer, placement trial, CI time and release records, the record of
 release 1.1's power and area recovery, the record of release 1.2's functional ECO and release
-2.0's what-if beside it, the records of release 2.0's layout and PREFIX promise, and the
-record of the project's checks on bad inputs.
+2.0's what-if beside it, the records of release 2.0's layout and PREFIX promise, the record
+of the derivative's layout, and the record of the project's checks on bad inputs.
