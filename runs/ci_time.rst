@@ -373,3 +373,28 @@ with no other run beside it.
 The CI of commit 6b76ae6, which adds release 2.0's release run to the
 records, passed in 983 s (16.4 minutes) on a clean clone with an empty HOME,
 with no other run beside it.
+
+Release 2.1
+-----------
+
+CI of release 2.1 builds and checks both levels side by side: ``astoria_tae``
+as in release 2.0, and the derivative ``astoria_tae_u2`` in its own build
+folder with its bench on the two-unit cases, its block simulations at two
+units, its flow through routing and the repair stage with its early run, the
+route check, the scan shift test, the floorplan and chain check and
+equivalence. Each flow takes 8 threads.
+
+The CI of commit 2460576 failed in 1,257 s: the derivative's unit part also
+ran the unit tests, which do not depend on the level, in the folders of
+``astoria_tae``'s unit part at the same time, and its correlator run failed
+on the shared files. The derivative's part now runs its block simulations
+alone (commit 6128cdf).
+
+The CI of commit bcd5bfa passed in 1,176 s (19.6 minutes) on a clean clone
+with an empty HOME, with a layout run of the derivative beside it for most of
+its time. The parts ended at (seconds from the start): the derivative's bench
+41 and simulations 111, the flows to placement 107 and 126, the early sign-off
+runs 657 and 791, mutants 817, routing with the repair stage 838 and 971, the
+derivative's equivalence 1,012 and floorplan check 1,015, the crossing report
+1,119 and the clock reports 1,176. ``astoria_tae``'s clock reports set the
+end; the derivative's layout parts end 161 s earlier.
