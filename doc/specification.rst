@@ -1550,10 +1550,10 @@ These are open in release 2.1:
 
 - The butterfly units are not placed at the band's centre (see Two-unit
   derivative).
-- The hold buffers are over their bar. A scan chain reorder leaf by leaf
-  behind the tree (layout run U2) gave 1,006, 504 of them on scan shift, but
-  a third hold buffer on ``timing_ready`` into ``word_queued`` took setup in
-  mode A to +9.0 ps in the flow, so U2 was not adopted.
+- The hold buffers are over their bar. A scan chain order leaf by leaf
+  behind the tree gave about 1,005 in layout runs U2 to U4, but U2 lost
+  setup in mode A and U4's routed netlist failed sign-off's equivalence, so
+  none was adopted.
 - The sign-off record has no row for the derivative.
 - The testbench took 39.2 s and 33.7 s in two runs, summed from their logs,
   and 45 s in sign-off run s1 on a loaded machine, against an aim of 40 s.

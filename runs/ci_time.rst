@@ -398,3 +398,10 @@ runs 657 and 791, mutants 817, routing with the repair stage 838 and 971, the
 derivative's equivalence 1,012 and floorplan check 1,015, the crossing report
 1,119 and the clock reports 1,176. ``astoria_tae``'s clock reports set the
 end; the derivative's layout parts end 161 s earlier.
+
+A CI run of a later commit that carried layout run U4's flow change (the
+derivative's chains taken leaf by leaf behind the clock tree), which did not
+land, failed in 1,725 s: the derivative's equivalence part ended without an
+answer (exit 2) after 447 s, while every other part passed. Sign-off's
+equivalence check found the same layout unequal to the RTL, and the change
+was taken out (``runs/layout_2_1.rst``).

@@ -4,8 +4,9 @@ Layout of the derivative at two butterfly units
 ``astoria_tae_u2`` is laid out by ``make LEVEL=astoria_tae_u2`` in
 ``build/astoria_tae_u2`` with release 2.0's flow: the same scripts and
 settings, the derivative's own frozen outline, and the two-unit netlist from
-its design file's define. Run U1 below is that flow as committed. Sign-off run
-s1 read U1's routed DEF.
+its design file's define. Run U1 is that flow as committed, and sign-off run
+s1 read its routed DEF. Runs U2 to U4 tried a chain order by clock leaf for
+the hold buffers (see Hold buffers) and were set aside.
 
 Outline and floorplan
 ---------------------
@@ -126,19 +127,50 @@ crossing onto a later leaf needs buffers.
 
 Run U2 kept U1's placement and, behind the tree and ahead of the hold repair,
 took each chain's flops leaf by leaf, the leaves in the order that the chain
-first reached them (16,511 flops in 809 leaf runs). The tree stage then added
-374 hold buffers instead of 1,504, and the routed netlist held 1,006 (504 on
-scan shift, 502 functional). The routing stage however added a third hold
-buffer on ``timing_ready`` into ``word_queued``: its capture clock at FF
-arrives 34.5 ps after the input's reference while at SS it is 51 ps ahead, so
-hold asks for delay that costs setup at SS 2.6 times over, and the routed
-repair ended mode A at +9.0 ps. U2 is set aside, and the hold buffer target
-stays open at U1's 3,129, with the reorder and a hold repair of that input
-path that keeps its setup as the next attempt.
+first reached them (16,511 flops in 809 leaf runs).
+The tree stage then added 374 hold buffers instead of 1,504, and the routed
+netlist held 1,006 (504 on scan shift). The routing stage however added a
+third hold buffer on ``timing_ready`` into ``word_queued``: that register's
+clock arrives 34.5 ps after the input's reference at FF but 51 ps ahead of it
+at SS, so hold asks for delay that costs setup at SS 2.6 times over, and the
+routed repair ended mode A at +9.0 ps.
+
+Runs U3 and U4 added to U2 a guard in the routing stage's hold repair: it
+leaves paths with less setup slack than the guard to the routed repair, which
+pads them on extracted wires with only the delay that they still lack.
+
+=====  ======  ===================  ============  ============  ============
+Run    guard   setup A SS, repair   hold FF       hold buffers  scan shift
+=====  ======  ===================  ============  ============  ============
+U1     none    +32.4 ps             +15.0 ps      3,129         2,656
+U2     none    +9.0 ps              +15.1 ps      1,006         504
+U3     25 ps   +27.6 ps             +15.1 ps      1,006         503
+U4     40 ps   +31.1 ps             +15.1 ps      1,003         502
+=====  ======  ===================  ============  ============  ============
+
+In U3 the routing stage still put a third buffer (a ``BUFx2``) on the path,
+whose setup slack on global routes lay above 25 ps. At 40 ps the routing
+stage left it, its hold at FF fell to +1.9 ps on global routes, and the routed
+repair brought every hold end back to +15.1 ps with 6 buffers.
+
+Sign-off run s2 on U4 then failed. Its equivalence and rtl checks found
+``ring_out[1]``, 531 registers' next states and 7 macro inputs differing from
+the synthesized netlist and the RTL with scan held off, and the workload run
+on the final netlist failed on its first ring flit, so power and IR drop could
+not run. The routed netlists of U2 and U3 were not checked for equivalence.
+The chain order is the only change of U2 to U4 that rewires nets, so it is
+the first suspect: a path of placement's buffers and inverters that the order
+took off a scan input may have been shared with functional loads. The cause
+is not yet found, U4's flow change was taken out of the committed flow, and
+the derivative's layout stays U1, with the hold buffer target missed at 3,129.
 
 What was not run
 ----------------
 
-The crossing report of the Gray pointers (``make gray-report``) on U1, and
-sign-off on U2. Power in mode B (57.22 mW at TT) comes from sign-off's power
-check alone, with the two-unit ``mode_b`` run as the workload, on U1.
+Sign-off on U2 and U3, and equivalence of their routed netlists. The scripts
+of U2 to U4 (the chain order behind the tree and the guard) are not in the
+committed flow. The crossing report (``make LEVEL=astoria_tae_u2
+gray-report``) ran on U1 after sign-off run s1: every bound met in modes A, B
+and shift at SS and FF, the longest datapath 429.6 ps at SS against 600 ps.
+Power in mode B (57.22 mW at TT) comes from sign-off's power check alone, with
+the two-unit ``mode_b`` run as the workload, on U1.

@@ -297,6 +297,15 @@ a core exists.
      - 0
      - 0 (router)
      - 1,006 hold buffers (504 scan shift); a third hold buffer on timing_ready; set aside
+   * - U3 and U4, U2 with the routing stage's hold repair off paths under 25 and 40 ps of setup
+     - not committed
+     - repair stage, GDS
+     - repair +27.6 and +31.1 / +117.5 and +135.2
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - 1,006 and 1,003 hold buffers; sign-off s2 on U4 failed equivalence, rtl and the workload on the final netlist; set aside
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
