@@ -95,8 +95,11 @@ to M6::
     pin_table: differs: east edge, M6: pins or order differ
     pin_table: fail, 3 differences from build/h_integ/bad_pin_order.csv
 
-and it fails with "cannot compare" where the reference table is missing. That
-case is not yet among the project's bad-input checks.
+and it fails with "cannot compare" where the reference table is missing. The
+same planted fault is the bad input ``pin_offsets`` (``tests/bad_inputs.sh
+pin_offsets``, after both levels' ``make handoff``), which was caught::
+
+    bad_inputs: pin_offsets: caught (pin_table: fail, 3 differences from .../bad_pin_order.csv)
 
 Hazards
 -------

@@ -14,7 +14,7 @@ python=${PYTHON:-python3}
 openroad=${OPENROAD:-openroad}
 work=$(realpath -m build/bad_inputs)
 cases=(vt_share floorplan floorplan_u2 spares grid chains route gray clock_groups scan clock_mux reset gray_binary gray_hold sram_gate
-  dfe_request unit_count u2_cases pin_marks lef_pins eco_masks eco_gds)
+  dfe_request unit_count u2_cases pin_marks lef_pins pin_offsets eco_masks eco_gds)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -308,6 +308,28 @@ EOF
         > "$work/moved_pin.lef"
       expect_fail lef_pins 'pin clk_hi differs' \
         "$python" scripts/compare_lef_pins.py build/handoff/astoria_tae.lef "$work/moved_pin.lef"
+      ;;
+    pin_offsets)
+      # the derivative's pins against astoria_tae's table with sample_data[0] and [1] swapped and
+      # timing_valid moved to M6; both levels' hand-offs must have been written
+      u2_handoff=${U2_HANDOFF:-build/astoria_tae_u2/handoff}
+      need build/handoff/pin_order.csv "$u2_handoff/astoria_tae.def"
+      "$python" - build/handoff/pin_order.csv "$work/bad_pin_order.csv" <<'SWAP'
+import csv, sys
+rows = list(csv.DictReader(open(sys.argv[1])))
+names = [row["port"] for row in rows]
+first, second = names.index("sample_data[0]"), names.index("sample_data[1]")
+rows[first]["port"], rows[second]["port"] = rows[second]["port"], rows[first]["port"]
+rows[names.index("timing_valid")]["layer"] = "M6"
+with open(sys.argv[2], "w", newline="") as handle:
+    writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+    writer.writeheader()
+    writer.writerows(rows)
+SWAP
+      expect_fail pin_offsets 'pin_table: fail, 3 differences' \
+        "$python" scripts/pin_table.py "$u2_handoff/astoria_tae.def" "${u2_handoff}_work/mode_a_SS.sdc" \
+        "${u2_handoff}_work/mode_b_SS.sdc" "${u2_handoff}_work/shift_SS.sdc" --csv "$work/pin_offsets.csv" \
+        --reference "$work/bad_pin_order.csv"
       ;;
     eco_trim)
       # the ECO's trim of the nets that lost pins, told that a kept pin of the capture hold lies
