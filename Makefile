@@ -139,7 +139,7 @@ $(FLOW)/stamps/%.sha: FORCE
 $(FLOW)/stamps/synth.sha: $(FLOW_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl flow/settings.tcl
 $(FLOW)/stamps/floorplan.sha: $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 $(FLOW)/stamps/grid.sha: $(FLOW)/2_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON)
-$(FLOW)/stamps/place.sha: $(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+$(FLOW)/stamps/place.sha: $(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/spares.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 
 $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.sha
 	@test -n "$(FLOW_SDC)" || { echo "no constraints for $(FLOW_MODES) in $(FLOW_SDC_DIR)"; exit 1; }
@@ -242,7 +242,7 @@ route: $(FLOW)/6_route.odb
 repair: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
-$(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/decaps.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
+$(FLOW)/stamps/cts.sha: $(FLOW)/4_place.odb flow/cts.tcl flow/decaps.tcl flow/scan_reorder.tcl flow/scan_chains.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
 $(FLOW)/stamps/route.sha: $(FLOW)/5_cts.odb flow/route.tcl $(FLOW_CONSTRAINTS) $(POST_SDC_FILES) $(POST_COMMON)
 $(FLOW)/stamps/eco.sha: $(FLOW)/6_route.odb flow/eco.tcl $(ROUTED_REPAIR_SCRIPT) $(FLOW_CONSTRAINTS) \
   $(POST_SDC_FILES) $(POST_COMMON)

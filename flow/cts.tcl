@@ -713,6 +713,11 @@ foreach entry $sram_taps {
 }
 puts "cts: $delayed_registers pin-side registers delayed"
 
+if {$scan_reorder_by_leaf} {
+  source flow/scan_reorder.tcl
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 hold_repair $modes {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement

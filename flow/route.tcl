@@ -22,7 +22,11 @@ route_globally $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-hold_repair $modes {repair_timing -hold -hold_margin $hold_margin}
+if {$hold_setup_guard > 0} {
+  hold_repair $modes {repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard}
+} else {
+  hold_repair $modes {repair_timing -hold -hold_margin $hold_margin}
+}
 detailed_placement
 check_placement -report_file_name $reports/6_route_legality.txt
 route_globally $reports/6_route_congestion_repaired.rpt

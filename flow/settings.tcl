@@ -50,6 +50,9 @@ set clock_cell_instances {u_core_clock.* u_dfe_clock.* u_ring_clock.*}
 
 # scan
 set scan_exempt_patterns {u_core_clock.* u_dfe_clock.* u_ring_clock.* u_*_reset_sync.*}
+# The derivative's chains are taken again leaf by leaf behind the clock tree (flow/scan_reorder.tcl),
+# which saves about four fifths of its shift hold buffers; astoria_tae keeps release 2.0's chains.
+set scan_reorder_by_leaf [expr {$flow_level eq "astoria_tae_u2"}]
 
 # floorplan
 # Each level has an outline of its own, frozen at its first synthesis from 66% utilization of the
@@ -141,6 +144,13 @@ set place_seed 7
 # Repair aims 50 ps past the period at placement, because the tree, skew and routing take
 # 30 to 60 ps that ideal clocks don't show.
 set setup_margin 50.0
+
+# routing
+# In the derivative the registers behind timing_ready take their clock after the inputs' reference
+# at FF and before it at SS, so a hold buffer on that input costs 2.6 times its delay in setup. The
+# routing stage's hold repair leaves paths under this much setup slack to the routed repair, which
+# pads them on extracted wires; astoria_tae keeps release 2.0's repair.
+set hold_setup_guard [expr {$flow_level eq "astoria_tae_u2" ? 40.0 : 0.0}]
 
 # clock tree
 # Each SRAM clock pin runs ahead of its earliest pin-side register by at least this offset at FF,
