@@ -453,8 +453,8 @@ hand-off, by reading only.
        at 1.5 for both levels, each against its own outline.
      - the floorplan check on the derivative's routed DEF with its own
        outline (``make LEVEL=astoria_tae_u2 check-floorplan-route``)
-     - yes, passed on layout run U1 at aspect 1.500 and utilization 71.3%.
-       The placed DEF had failed the former band of 66% within 4 points at
+     - yes, passed on layout run U1 at aspect 1.500 and utilization 71.3%,
+       and on run U5 at 71.0%. The placed DEF had failed the former band of 66% within 4 points at
        70.6%, and the check now takes 62% to 72%.
    * - 35
      - Hand-off views under two cell names. The design's top stays
@@ -472,8 +472,9 @@ hand-off, by reading only.
      - the placement trial on the derivative's views (``make
        LEVEL=astoria_tae_u2 trial TRIAL_CORNERS="SS FF"``), run record
        "Placement trial at a top level", section Two-unit derivative
-     - yes, passed at SS and FF, with 271 of 271 signal pins reached and
-       every path to and from the block's pins met
+     - yes, passed at SS and FF on the views of layout runs U1 and U5, with
+       271 of 271 signal pins reached and every path to and from the
+       block's pins met
    * - 36
      - CI leaves the derivative's layout untested. CI built and checked
        ``astoria_tae``'s layout alone, so a change that breaks only the
@@ -486,12 +487,12 @@ hand-off, by reading only.
        route check, the scan shift test, equivalence, the derivative's bench
        on the two-unit cases and the project's simulations at two units.
      - the ``u2`` parts of CI (``ci.mk``)
-     - in ``ci.mk``, not yet run as a whole CI. On layout run U1 the flow and
-       repair, the floorplan check on the routed DEF, the scan shift test
-       (2,001 bits over 16 chains) and sign-off run s1 with its bench and
-       equivalence passed, and so did the project's simulations at two
-       units. The early sign-off run and the route check were not run on the
-       derivative. The bad input ``floorplan_u2`` moves a north-tier SRAM
+     - yes: CI of commit bcd5bfa ran every ``u2`` part and passed (CI
+       record). On layout run U5, the derivative's layout now, the flow and
+       repair, the floorplan check on the routed DEF, the route check, the
+       scan shift test (2,001 bits over 16 chains), equivalence and sign-off
+       run s3 with its bench passed, and so did the project's simulations
+       at two units. The bad input ``floorplan_u2`` moves a north-tier SRAM
        onto the south tier in the derivative's placed layout alone, and the
        floorplan check fails on it (``u_estimate_0.u_macro is MX, the south
        tier allows R0 MY``).

@@ -1404,7 +1404,8 @@ one region for both, setup in mode A at placement fell from +56.1 ps to
 2,388. The free placement is kept, and the placement at the centre is listed
 open (run record "Layout of the derivative at two butterfly units").
 
-Routed utilization is 71.3%, against 69.0% in ``astoria_tae``. Scan flops,
+Routed utilization is 71.3% in layout run U1 and 71.0% in run U5, the
+derivative's layout now, against 69.0% in ``astoria_tae``. Scan flops,
 repair buffers, the clock tree, hold buffers and spares add 5.3 points after
 synthesis in the derivative and 4.7 in ``astoria_tae``, so the floorplan check
 takes a utilization from 4 points below to 6 above the 66% target (62% to
@@ -1413,7 +1414,7 @@ within 0.02 in both levels, each against its own frozen outline.
 
 Spares stand in 67 clusters, 1,407 cells in all, and the worst register lies
 23.9 um from a cluster and 24.4 um from a spare flop. The decaps number
-39,827 in 10,063 um2, 14.6% of the core.
+40,191 in 10,151 um2, 14.7% of the core (run U5).
 
 Scan and test
 -------------
@@ -1424,6 +1425,15 @@ after global placement. Core chains start and end near the south pins, and
 the ring and dfe chains at their own units. No chain ends on a
 synchronizer's first stage. In the RTL the scan ports are present,
 ``scan_in`` is unused and ``scan_out`` is tied low.
+
+In ``astoria_tae_u2`` each chain keeps its flops but is stitched again behind
+the clock tree, leaf by leaf, the leaves in the order that the chain first
+reaches them and the flops of one leaf in their order by place, with a
+synchronizer's two stages kept together. A shift path then steps onto a later
+leaf only where the chain leaves one, which cut the derivative's shift hold
+buffers from 2,656 to 524. Each scan output keeps only its port buffer, which
+is wired to the new last flop; cells that the old last flop shares with
+functional loads stay on them.
 
 Releases
 --------
@@ -1499,8 +1509,8 @@ level holds one level or the other (the integration notes, section Two-unit
 derivative). The placement trial at SS and FF links the derivative's
 netlist, abstract and Liberty views and passes.
 
-Sign-off run s1 on layout run U1 of the derivative passed every check but
-the record, which has no row for the level yet:
+Sign-off run s3 on layout run U5 of the derivative passed every check but
+the record, which had no row for the level yet:
 
 .. list-table::
    :header-rows: 1
@@ -1509,31 +1519,31 @@ the record, which has no row for the level yet:
      - ``astoria_tae_u2``
      - Target or limit
    * - setup in mode A at SS
-     - +33.2 ps
+     - +31.3 ps
      - at least +29.9 ps
    * - setup in mode B and shift at SS
-     - +143.3 and +240.2 ps
+     - +128.6 and +237.5 ps
      - no negative slack
    * - hold at FF
-     - +12.4 ps
+     - +13.7 ps
      - at least +11.4 ps
    * - power in mode A at TT
-     - 71.84 mW
+     - 71.79 mW
      - at most 90 mW
    * - power in mode B at TT
-     - 57.22 mW
+     - 57.20 mW (sign-off's power check alone)
      - stated
    * - static IR drop
      - 0.82%
      - at most 2%
    * - clock in mode A at SS: port and mux, tree, insertion
-     - 104.4, 262.7 and 367.1 ps
+     - 103.5, 262.5 and 366.1 ps
      - 110, 270 and 380 ps
    * - skew, and clock at the early output registers
-     - 21.3 and 265.5 ps
+     - 21.8 and 264.7 ps
      - 60 and 290 ps
    * - hold buffers (SRAM inputs, scan shift, functional)
-     - 3,129 (0, 2,656, 473)
+     - 1,057 (0, 524, 533)
      - about 1,972 to 2,020, release 2.0's 1,694 scaled by registers
    * - core cycles a reference symbol, and from the slot's last reference
        sample to the timing word
@@ -1550,13 +1560,10 @@ These are open in release 2.1:
 
 - The butterfly units are not placed at the band's centre (see Two-unit
   derivative).
-- The hold buffers are over their bar. A scan chain order leaf by leaf
-  behind the tree gave about 1,005 in layout runs U2 to U4, but U2 lost
-  setup in mode A and U4's routed netlist failed sign-off's equivalence, so
-  none was adopted.
-- The sign-off record has no row for the derivative.
+- The release runs of 2.1.
 - The testbench took 39.2 s and 33.7 s in two runs, summed from their logs,
-  and 45 s in sign-off run s1 on a loaded machine, against an aim of 40 s.
+  45 s in sign-off run s1 on a loaded machine and 37.7 s in s3 beside
+  another run, against an aim of 40 s: no safe margin.
 
 Eight mutants survive at two units, six of them as at one unit, and
 ``tests/mutants/README.rst`` (section Two butterfly units) gives the reasons.

@@ -145,31 +145,34 @@ Two-unit derivative cells
 -------------------------
 
 ``astoria_tae_u2`` has its own layout, so the gate-level run was repeated on
-the mux's cells of its routed netlist and SPEF (the routed layout whose final
-DEF has the SHA-256 ``b38a8b174101``), with the derivative's design file::
+the mux's cells of its routed netlist and SPEF, with the derivative's design
+file, first on layout run U1 (final DEF with the SHA-256 ``b38a8b174101``) and
+again on run U5 (``4fc3525ceae3``), the derivative's layout now::
 
     make -f tests/Makefile clock_mux_gates DESIGN_JSON=$PWD/designs/astoria_tae_u2.json \
       FLOW=$PWD/build/astoria_tae_u2/flow TESTS_BUILD=$PWD/build/astoria_tae_u2/tests
 
-The cut took 39 cells (36 with delays in the SDF, four synchronizer first
-stages without timing checks) against release 2.0's 40, since the router's
-buffers on the select path differ. The run passed in 57 s, the SDF included::
+On U1 the cut took 39 cells (36 with delays in the SDF, four synchronizer
+first stages without timing checks) against release 2.0's 40, since the
+router's buffers on the select path differ, and the run passed in 57 s. On
+U5 it took 38 cells (35 with delays) and passed in 68 s, the SDF included,
+with the same lines::
 
     steady clk_hi at the mux output: high 344 ps, low 330 ps
     shortest high pulse 344 ps, shortest low pulse 330 ps (limit 330 ps)
     readbacks differing: 0 of 32
     CLOCK MUX PASS
 
-======================================  ==============  ==================
-Result                                  Release 2.0     ``astoria_tae_u2``
-======================================  ==============  ==================
-steady ``clk_hi`` high / low (ps)       343 / 331       344 / 330
-switching pulses, high (ps)             343 to 347      344 to 348
-switching pulses, low (ps)              331 to 335      330 to 334
-changeover low towards ``clk_lo`` (ps)  3805 to 4402    3806 to 4403
-changeover low towards ``clk_hi`` (ps)  1516 to 2111    1516 to 2111
-readbacks differing                     0 of 32         0 of 32
-======================================  ==============  ==================
+======================================  ==============  ==============  ==============
+Result                                  Release 2.0     U1              U5
+======================================  ==============  ==============  ==============
+steady ``clk_hi`` high / low (ps)       343 / 331       344 / 330       344 / 330
+switching pulses, high (ps)             343 to 347      344 to 348      344 to 348
+switching pulses, low (ps)              331 to 335      330 to 334      330 to 334
+changeover low towards ``clk_lo`` (ps)  3805 to 4402    3806 to 4403    3807 to 4404
+changeover low towards ``clk_hi`` (ps)  1516 to 2111    1516 to 2111    1515 to 2110
+readbacks differing                     0 of 32         0 of 32         0 of 32
+======================================  ==============  ==============  ==============
 
 No switching pulse was shorter than the steady one, and no timing check fired.
 The steady low pulse is 1 ps shorter than on release 2.0's cells, from the

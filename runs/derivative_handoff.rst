@@ -1,9 +1,8 @@
 Hand-off views of the two-unit derivative
 =========================================
 
-``astoria_tae_u2`` is handed off from its routed layout (final DEF with the
-SHA-256 ``b38a8b174101``) by the same target as ``astoria_tae``, with the
-level chosen on the command line::
+``astoria_tae_u2`` is handed off from its routed layout by the same target as
+``astoria_tae``, with the level chosen on the command line::
 
     make LEVEL=astoria_tae_u2 handoff
 
@@ -17,7 +16,12 @@ it. The derivative's ``README.txt`` names its level and its define.
 Result
 ------
 
-The run exited 0 in 407 s (6 min 47 s), with no other layout session on the
+The views were first written from layout run U1 (final DEF with the SHA-256
+``b38a8b174101``), and written again from run U5 (``4fc3525ceae3``), the
+derivative's layout now. The times below are U1's; the check lines, drops and
+slacks are U5's, and U1's differ where the table says so.
+
+The U1 run exited 0 in 407 s (6 min 47 s), with no other layout session on the
 machine. An earlier run of the same command beside a sign-off run of the
 derivative took 9 min 18 s up to its last step, against 8 min 28 s for
 ``astoria_tae``'s hand-off of release 2.0::
@@ -27,22 +31,24 @@ derivative took 9 min 18 s up to its last step, against 8 min 28 s for
     check_sdc: build/astoria_tae_u2/handoff/astoria_tae_shift.sdc reads on its own in sta
     check_abstract: build/astoria_tae_u2/handoff/astoria_tae.lef equals the DEF and GDS: outline 325.89 x 218.7 um, 273 pins with 321 rectangles, supplies VDD VSS on M8 and M9, obstructions over the die on M1 to M7
     pin_table: 271 pins written to build/astoria_tae_u2/handoff/pin_order.csv and doc/integration.rst
-    ir_map: VDD worst drop 8.83 mV (1.26 % of 0.7 V) at clkbuf_3_3__f__019603_ (238.36, 139.05), average 2.04 mV over 349216 pins
-    ir_map: VSS worst drop 8.62 mV (1.23 % of 0.7 V) at clkbuf_leaf_1__019659_ (88.07, 84.24), average 2.04 mV over 349216 pins
+    ir_map: VDD worst drop 8.90 mV (1.27 % of 0.7 V) at clkbuf_3_3__f__019603_ (238.36, 139.05), average 2.03 mV over 350766 pins
+    ir_map: VSS worst drop 8.63 mV (1.23 % of 0.7 V) at clkbuf_leaf_1__019659_ (88.07, 84.24), average 2.04 mV over 350766 pins
+
+U1's drops were 8.83 and 8.62 mV.
 
 The timing reports of the views give these worst slacks on the routed
 database and its SPEF (ps, setup / hold):
 
-======  ==============  ==============  ==============
-Corner  Mode A          Mode B          Shift
-======  ==============  ==============  ==============
-SS      33.3 / 30.5     139.4 / 30.5    237.2 / 30.5
-TT      109.5 / 22.5    287.5 / 22.5    282.8 / 22.5
-FF      147.9 / 15.0    359.9 / 15.0    310.8 / 15.0
-======  ==============  ==============  ==============
+======  ==============  ==============  ==============  ==============
+Corner  Mode A, U5      Mode B, U5      Shift, U5       Mode A, U1
+======  ==============  ==============  ==============  ==============
+SS      32.3 / 34.0     126.3 / 34.0    233.7 / 34.0    33.3 / 30.5
+TT      107.5 / 20.8    266.7 / 20.8    280.8 / 20.8    109.5 / 22.5
+FF      148.5 / 15.1    325.8 / 15.1    309.4 / 15.1    147.9 / 15.0
+======  ==============  ==============  ==============  ==============
 
 The power report of the hand-off analysis (activity 0.1 on every net, mode A
-at TT) gives 164 mW, against 154 mW for ``astoria_tae``.
+at TT) gives 164 mW on U1 and U5, against 154 mW for ``astoria_tae``.
 
 Pins against astoria_tae
 ------------------------
@@ -71,6 +77,8 @@ told). It passed::
     pin_table: east edge, M4, 67 pins, y 90.348 to 128.364 um, shifted +1.488 um from the reference
     pin_table: south edge, M5, 42 pins, x 159.036 to 166.908 um, shifted +2.256 um from the reference
     pin_table: pass, the 271 pins equal those of build/handoff/pin_order.csv in edge, layer, order on each layer, direction and size
+
+On U5's views the comparison printed the same lines and passed again.
 
 A separate reading of both abstracts found the same directions and uses on
 all 273 pins, the same shape sizes on every signal pin, and 25 shapes on each
@@ -113,7 +121,8 @@ layout as it stands with make's ``-o``::
     make LEVEL=astoria_tae_u2 handoff -o build/astoria_tae_u2/flow/final.gds -o build/astoria_tae_u2/flow/final.v
 
 Once the layout is rebuilt with the present settings, the plain command
-applies again.
+applies again. U5's views were written by the plain command, since U5 was built
+with the settings of its commit.
 
 astoria_tae unchanged
 ---------------------

@@ -4,9 +4,11 @@ Layout of the derivative at two butterfly units
 ``astoria_tae_u2`` is laid out by ``make LEVEL=astoria_tae_u2`` in
 ``build/astoria_tae_u2`` with release 2.0's flow: the same scripts and
 settings, the derivative's own frozen outline, and the two-unit netlist from
-its design file's define. Run U1 is that flow as committed, and sign-off run
-s1 read its routed DEF. Runs U2 to U4 tried a chain order by clock leaf for
-the hold buffers (see Hold buffers) and were set aside.
+its design file's define. Run U1 is that flow as it stood first, and sign-off
+run s1 read its routed DEF. Runs U2 to U4 tried a chain order by clock leaf
+for the hold buffers and were set aside; run U5 has that order with the
+rewiring fault of U4 found and mended (see Hold buffers), is the committed
+flow, and sign-off run s3 read its routed DEF.
 
 Outline and floorplan
 ---------------------
@@ -42,7 +44,8 @@ the centre the repair buffered those reads, and the correlator was pushed into
 the north-west channels. The free placement is kept, and the plan's placement
 of both units at the band's centre is listed open.
 
-Routed utilization is 71.3%, against 69.0% for ``astoria_tae``. The flow adds
+Routed utilization is 71.3% in U1 and 71.0% in U5, against 69.0% for
+``astoria_tae``. The flow adds
 scan flops, repair buffers, the clock tree, hold buffers and spares after
 synthesis, 4.7 points for ``astoria_tae`` and 5.3 for the derivative, and the
 derivative starts at the 66% of its own rule where ``astoria_tae``'s netlist
@@ -161,16 +164,106 @@ not run. The routed netlists of U2 and U3 were not checked for equivalence.
 The chain order is the only change of U2 to U4 that rewires nets, so it is
 the first suspect: a path of placement's buffers and inverters that the order
 took off a scan input may have been shared with functional loads. The cause
-is not yet found, U4's flow change was taken out of the committed flow, and
-the derivative's layout stays U1, with the hold buffer target missed at 3,129.
+was not found in that session, so U4's flow change stayed out of the
+committed flow and the derivative's layout stayed U1.
+
+The cause of U4's unequal netlist was then found in the chain order's
+rewiring of the scan outputs. Each ``scan_out`` port is driven through a path
+of placement's buffers and inverters from its chain's last flop, and the
+order moved the whole path to the new last flop by rewiring the input of the
+cell next to the old one. On ``scan_out[15]`` that cell is an inverter that
+also drives the functional path of ``ring_out[1]``, so the ring output and
+everything behind it followed the wrong flop. In U1's placement fourteen of
+the sixteen scan outputs have a cell on their path that also drives
+functional loads. The
+order now rewires only the port's own buffer to the new last flop, takes away
+the cells behind it that served the scan output alone, and leaves the cells
+that the old last flop shares with its functional loads where they are. It
+stops the flow if a scan output is not driven by a buffer or if its old path
+inverts.
+
+U5
+--
+
+U5 is U4's flow with that mend: chains leaf by leaf behind the tree (16,511
+flops in 809 leaf runs) and the 40 ps guard in the routing stage's hold
+repair. Synthesis and placement are U1's byte for byte. It ran in 16 minutes
+on 8 threads from synthesis to GDS, and the equivalence check of both the
+tree stage's and the routed netlist with the RTL (``make
+LEVEL=astoria_tae_u2 equivalence``) ended EQUIVALENT. The flow's figures:
+
+=====================  ==========  ==========  ==========  ==========
+Stage                  setup A SS  setup B SS  hold FF     overflow
+=====================  ==========  ==========  ==========  ==========
+clock tree             +21.0       +144.3      +15.0       0
+routing                +17.1       +120.9      -0.7        0
+routed repair          +31.4       +126.3      +15.1       0
+=====================  ==========  ==========  ==========  ==========
+
+Census of U5's routed netlist:
+
+=============  ========  =========
+Class          Buffers   Endpoints
+=============  ========  =========
+SRAM inputs    0         0
+scan shift     524       288
+functional     533       379
+total          1,057     667
+=============  ========  =========
+
+1,057 hold buffers against the bar of 1,972: met. The functional class grew
+by 60 over U1's 473, since the tree stage's setup repair now meets the
+re-stitched chains' wires.
+
+Sign-off run s3 on U5 passed every check but record, which had no row for
+the level yet (its record run is in the sign-off record):
+
+======================================  =====================  =====================  ==================
+Figure                                  U1 (s1)                U5 (s3)                target
+======================================  =====================  =====================  ==================
+setup, mode A at SS                     +33.2 ps               +31.3 ps               at least +29.9 ps
+setup, mode B and shift at SS           +143.3 and +240.2 ps   +128.6 and +237.5 ps
+hold at FF                              +12.4 ps               +13.7 ps               at least +11.4 ps
+hold buffers                            3,129                  1,057                  at most 1,972
+power, mode A at TT                     71.84 mW               71.79 mW               at most 90 mW
+power, mode B at TT                     57.22 mW               57.20 mW 
+static IR drop                          0.82%                  0.82%                  at most 2%
+bench cycles, symbol and latency        34,100 and 34,116      34,100 and 34,116      40,000 and 48,000
+bench time in the sign-off run          45 s                   37.7 s                 at most 40 s
+======================================  =====================  =====================  ==================
+
+s3's worst setup path in mode A runs from the input ``slot_strobe`` into
+``u_sequencer.strobe_sample``; its worst hold at FF is the scan input of
+``u_fft.u_twiddle.twiddle[191]``. The project's checks after s3 passed on U5:
+the routed check (no overflow, router violation or negative slack), the scan
+shift simulation of the routed netlist (2,001 bits over 16 chains, 0 wrong),
+the floorplan and chain check (utilization 71.0%, 16 chains; worst register
+23.9 um from a spare cluster and 24.4 um from a spare flop; 40,191 decaps in
+10,151 um2, 14.7% of the core), the SLVT share (23.3% of 103,215 cells, limit
+32%), the crossing report (every bound met in modes A, B and shift at SS and
+FF, the longest datapath 442.9 ps at SS against 600 ps), equivalence, and
+the block simulations at two units. The clock reports at SS:
+
+==============================  ===========  ===========  ======
+Clock at SS (ps)                mode A       mode B       limit
+==============================  ===========  ===========  ======
+port and mux                    103.5        102.6        110
+tree                            262.5        262.5        270
+insertion                       366.1        365.1        380
+skew                            21.8         21.8         60
+early branch, latest register   264.7        263.8        290
+==============================  ===========  ===========  ======
+
+Every SRAM clock runs ahead of its pin-side registers by its minimum, the
+offsets being 37.4 to 72.2 ps at FF and 41.3 to 82.3 ps at TT, with no hold
+buffer on an SRAM input.
 
 What was not run
 ----------------
 
-Sign-off on U2 and U3, and equivalence of their routed netlists. The scripts
-of U2 to U4 (the chain order behind the tree and the guard) are not in the
-committed flow. The crossing report (``make LEVEL=astoria_tae_u2
-gray-report``) ran on U1 after sign-off run s1: every bound met in modes A, B
-and shift at SS and FF, the longest datapath 429.6 ps at SS against 600 ps.
-Power in mode B (57.22 mW at TT) comes from sign-off's power check alone, with
-the two-unit ``mode_b`` run as the workload, on U1.
+Sign-off on U2 and U3, and equivalence of their routed netlists. U4's flow
+was not run again with the mend; U5 is that run. The crossing report (``make
+LEVEL=astoria_tae_u2 gray-report``) ran on U1 after sign-off run s1 (longest
+datapath 429.6 ps at SS) and on U5 after s3 (442.9 ps). Power in mode B
+comes from sign-off's power check alone, with the two-unit ``mode_b`` run as
+the workload: 57.22 mW on U1, 57.20 on U5.

@@ -381,8 +381,10 @@ Two-unit derivative
 -------------------
 
 The trial ran on the hand-off views of ``astoria_tae_u2``, written by ``make
-LEVEL=astoria_tae_u2 handoff`` from the derivative's routed layout (final
-DEF with the SHA-256 ``b38a8b174101``) into ``build/astoria_tae_u2/handoff``
+LEVEL=astoria_tae_u2 handoff`` from the derivative's routed layout, first
+layout run U1 (final DEF with the SHA-256 ``b38a8b174101``) and again run U5
+(``4fc3525ceae3``), the derivative's layout now, into
+``build/astoria_tae_u2/handoff``
 (run record "Hand-off views of the two-unit derivative"). The top links the
 derivative's netlist, abstract and Liberty views under the one cell name
 ``astoria_tae``, so the trial's scripts are unchanged, and only its picture
@@ -390,8 +392,8 @@ carries the level's suffix::
 
     make LEVEL=astoria_tae_u2 trial TRIAL_CORNERS="SS FF"
 
-It exited 0 in 193 s on 4 threads, with the trial in
-``build/astoria_tae_u2/trial``::
+On U1 it exited 0 in 193 s on 4 threads, and on U5 in 207 s, each with the
+trial in ``build/astoria_tae_u2/trial`` and these lines on U5 as on U1::
 
     compare_views: astoria_tae, 273 LEF pins with 321 shapes, 273 GDS pins with 321 shapes, 0 differences
     route: global routing overflow 0
@@ -407,31 +409,33 @@ die, which leaves 65.1 um on its east side and 57.8 um on its north. The grid
 offsets came out as for ``astoria_tae`` (M8 20.029 um, M9 7.069 um), since the
 first supply shapes lie at the same place, and 30 top straps were drawn across
 the block. The top kept its 531 synthesized cells. Hold repair inserted 2,081
-buffers in the functional modes and 406 in shift (2,014 and 341 on release
-2.0's views), and the top routed 24,504 um of wire.
+buffers in the functional modes and 406 in shift on U1's views (2,093 and 391
+on U5's, 2,014 and 341 on release 2.0's), and the top routed 24,504 um of
+wire (24,542 on U5's).
 
 Every path to and from the block's pins that the top times meets setup and
 hold in every group, mode and corner. The rows below are the tightest at the
 top, against the same rows of the release 2.0 run at SS (ps):
 
-==============  =====  ======  ======  ==================  ==================
-Group           Mode   Check   Corner  Top / block, u2     Top / block, 2.0
-==============  =====  ======  ======  ==================  ==================
-east outputs    A      setup   SS      52.3 / 49.2         166.4 / 140.7
-east inputs     A      setup   SS      150.9 / 33.3        166.3 / 36.4
-east outputs    B      hold    SS      71.7 / 67.3         50.4 / 87.5
-scan outputs    shift  hold    SS      59.8 / 138.5        79.4 / 126.6
-scan outputs    shift  hold    FF      8.4 / 70.1          not run
-east outputs    B      hold    FF      26.4 / 15.9         not run
-east inputs     A      hold    FF      33.2 / 33.9         not run
-==============  =====  ======  ======  ==================  ==================
+==============  =====  ======  ======  ==================  ==================  ==================
+Group           Mode   Check   Corner  Top / block, U5     Top / block, U1     Top / block, 2.0
+==============  =====  ======  ======  ==================  ==================  ==================
+east outputs    A      setup   SS      150.3 / 149.5       52.3 / 49.2         166.4 / 140.7
+east inputs     A      setup   SS      148.4 / 32.3        150.9 / 33.3        166.3 / 36.4
+east outputs    B      hold    SS      68.7 / 66.1         71.7 / 67.3         50.4 / 87.5
+scan outputs    shift  hold    SS      68.9 / 148.5        59.8 / 138.5        79.4 / 126.6
+scan outputs    shift  hold    FF      9.6 / 68.1          8.4 / 70.1          not run
+east outputs    B      hold    FF      26.2 / 13.5         26.4 / 15.9         not run
+east inputs     A      hold    FF      35.9 / 30.6         33.2 / 33.9         not run
+==============  =====  ======  ======  ==================  ==================  ==================
 
-The east outputs in mode A at SS are the derivative's thinnest row. The
-block's own slack of the 270 ps output budget is 49.2 ps, against 140.7 ps on
-release 2.0's views, so the timing-word registers leave the derivative later
-in the cycle, and the top keeps only 3.1 ps more than the block. The scan
-outputs in shift at FF hold by 8.4 ps at the top, 61.7 ps less than the
-block's own timing of the budget. That figure depends on the top's
+On U1's views the east outputs in mode A at SS were the derivative's thinnest
+row: the block's own slack of the 270 ps output budget was 49.2 ps, against
+140.7 ps on release 2.0's views, and the top kept only 3.1 ps more. On U5's
+views the block keeps 149.5 ps there, so that row is no longer thin; which
+of U5's changes to the repair gave the 100 ps was not looked into. The scan
+outputs in shift at FF hold by 9.6 ps at the top on U5's views (8.4 on U1's),
+58.5 ps less than the block's own timing of the budget. That figure depends on the top's
 ``scan_clk`` tree and hold repair, and the trial did not look into it. Both
 rows pass, but a top level whose ``timing_word`` receiver is clocked later, or
 whose scan path is faster, has less to spend on the derivative than on

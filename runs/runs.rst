@@ -306,6 +306,15 @@ a core exists.
      - 0
      - 0 (router)
      - 1,006 and 1,003 hold buffers; sign-off s2 on U4 failed equivalence, rtl and the workload on the final netlist; set aside
+   * - U5, U4 with the scan outputs' rewiring mended
+     - c035884
+     - repair stage, GDS
+     - repair +31.4 / +126.3
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - sign-off s3 +31.3 / +128.6, hold +13.7, 71.79 mW; 1,057 hold buffers (524 scan shift); routed utilization 71.0%; the derivative's layout
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
