@@ -405,3 +405,16 @@ land, failed in 1,725 s: the derivative's equivalence part ended without an
 answer (exit 2) after 447 s, while every other part passed. Sign-off's
 equivalence check found the same layout unequal to the RTL, and the change
 was taken out (``runs/layout_2_1.rst``).
+
+The CI of commit bde71ba, which carries layout run U5's flow (the same chain
+order with the scan outputs' rewiring mended), passed in 1,477 s (24.6
+minutes) on a clean clone with an empty HOME, beside the record run of
+release 2.1, whose sign-off of ``astoria_tae`` at 10 jobs shared the machine
+for all of it. The parts ended at (seconds from the start): the derivative's
+bench 61 and simulations 180, the flows to placement 196 and 225, the early
+sign-off runs 826 and 1,003, mutants 973, routing with the repair stage 1,082
+and 1,223, the derivative's equivalence 1,271 and floorplan check 1,275, the
+crossing report 1,411 and the clock reports 1,477. ``astoria_tae``'s clock
+reports set the end again; the derivative's layout parts end 202 s earlier,
+although its route part, whose tree stage now runs the chain order, took 998
+s against 886 for ``astoria_tae``'s. The 30-minute aim is met.
