@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds the derivative ``astoria_tae_u2`` at two butterfly units and
+keeps ``astoria_tae`` as release 2.0 built it. Its record is the commit that
+adds the derivative's rows to ``runs/signoff.csv``. On a clean clone of
+commit c035884, with ``build/`` a link to an empty folder and an empty HOME,
+``make signoff SIGNOFF_ARGS=--record`` built both levels' flows side by side
+from the sources, then signed off each level in turn (``astoria_tae`` at 10
+jobs, the derivative at 6) and ran the project's checks of its routed
+layout: the routed timing, the scan chains, the floorplan and spares, the
+clock reports at SS, TT and FF, the worst paths by class, the crossing
+reports, the SLVT share, equivalence with the RTL and the project's
+simulations at the level's unit count. It exited 0 after 188 minutes, beside
+the CI run of commit bde71ba for its first 25, and the sign-off ended::
+
+    SIGNOFF PASS astoria_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS astoria_tae_u2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both routed DEFs equal byte for byte those that the working tree built
+(``astoria_tae``'s also release 2.0's; the derivative's is layout run U5 of
+``runs/layout_2_1.rst``). ``astoria_tae``'s rows in ``runs/signoff.csv`` came
+out unchanged, and the derivative's fifteen rows were added: setup +31.3 ps,
+hold +13.7 ps, 71.79 mW, 34,100 cycles a reference symbol and 34,116 of
+latency, 89,636 synthesized cells and a die of 71,272 um2. The commits
+between c035884 and the record's commit change documents and records only.
+
+The runs under the release bars on a clean clone of the landed commit have
+not been made.
+
 Release 2.0
 -----------
 
