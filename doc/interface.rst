@@ -215,14 +215,18 @@ symbol 0 of the new slot. The window is counted in samples as the core side
 of the capture FIFO reads them, a fraction of a sample after they pass the
 port, so at the ports it is exact to within one sample. A start at most 143
 samples from the strobe always gives symbol 0, and one 146 or more samples
-away never does. The index is settled before the prefix ends. Later symbols
+away never does. Samples are counted at the port with the start included, so
+a start that is the first sample after the strobe, or the last before it,
+lies one sample from it. The index is settled before the prefix ends. Later symbols
 take indices 1 to 13, and any symbol after index 13 keeps 13 until the next
 strobe.
 
 After a core reset the index is 13 until the first accepted strobe. A
 ``dfe`` reset leaves the numbering as it is. A symbol start that is dropped
 in that reset does not advance the index, so the later symbols of the slot
-are numbered one lower until the next strobe.
+are numbered one lower until the next strobe. Where the dropped start is
+symbol 0's, the later symbols continue from the previous symbol's index (13
+after a slot of 14 symbols).
 
 From release 1.2, the strobe window and the sample count of the symbol in
 progress are kept through a ``dfe`` reset, and both count only the samples
@@ -276,11 +280,12 @@ Timing word
    * - 63:61
      - zero
 
-One word for slot ``n+1`` is formed once the last reference symbol of slot
-``n`` (the highest index set in ``REFERENCE``) has been processed or
-skipped, within the latency limit of the specification (section Processing
-schedule). A slot in which that symbol is never decided, with ``enable``
-clear for example, gives no word.
+A reference symbol whose index is the highest set in ``REFERENCE`` at its
+prefix end is the slot's last, and a word for slot ``n+1`` is formed once it
+has been processed or skipped, within the latency limit of the specification
+(section Processing schedule). A slot in which no such symbol is decided, with
+``enable`` clear for example, gives no word, and each further such symbol of
+the slot forms a further word for slot ``n+1``.
 
 A word is transferred at each rising core edge at which ``timing_valid`` and
 ``timing_ready`` are both high. ``timing_valid`` does not depend on
@@ -460,7 +465,8 @@ at 0xFFFF.
 
 A write to ``SLOT`` sets the current slot number and the slots per frame. At
 each accepted strobe the slot number advances by one, or returns to 0 where
-the next value would reach the slots per frame. Symbols that are already
+the next value would equal the slots per frame, so a number above it counts
+on to 255 and wraps to 0. Symbols that are already
 numbered keep their slot number.
 
 Each symbol takes its ``PREFIX`` value at its settle point (see Slot strobe),
@@ -534,7 +540,7 @@ reset port falls or rises, on the clock named.
      - Other ports
    * - core
      - ``timing_valid`` low and ``timing_word`` 0 from the second core edge
-       after the fall. Presented and queued words are lost. ``slot_strobe``
+       after the fall, counted on ``clk_lo`` in mode B. Presented and queued words are lost. ``slot_strobe``
        and ``timing_ready`` are ignored until the core leaves reset, at most
        five ``clk_hi`` edges after the rise. Every register returns to its
        reset value.
@@ -543,11 +549,8 @@ reset port falls or rises, on the clock named.
        ``dfe_clk`` edge after the rise, and the symbol index is 13 until the
        next accepted strobe.
    * - ``dfe``
-     - Samples are dropped from the fall to the eighth ``dfe_clk`` edge after
-       the rise. The block drops those taken at the second ``dfe_clk`` edge
-       after the fall up to the fourth after the rise, which matters from
-       release 1.2, where the strobe window counts only the samples read
-       (see Slot strobe).
+     - The samples taken from the second ``dfe_clk`` edge after the fall to
+       the fourth after the rise are dropped.
      - A reference symbol in capture is abandoned, counted as skipped, and
        its half is freed. If it was the slot's last reference symbol, the
        slot's word is formed as for a skipped one. Symbol numbering goes on
@@ -563,7 +566,8 @@ reset port falls or rises, on the clock named.
 
 The ring node sees a core reset from at most the fifth ``ring_clk`` edge
 after the fall. It stops seeing it at most ten edges after the fall or five
-edges after the rise, whichever is later. Ring requests are answered as
+edges after the rise, or six edges after ``ring_reset_n`` rises, where the
+ring domain is still in reset then, whichever is later. Ring requests are answered as
 follows:
 
 .. list-table::
@@ -572,8 +576,9 @@ follows:
    * - Request consumed
      - Answer
    * - before the fall
-     - OK if the core performed it first, otherwise error in the first idle
-       slot. The reset clears any write.
+     - OK if the node has the core's answer before it sees the reset,
+       otherwise error in the first idle slot, whether or not the core
+       performed it. The reset clears any write.
    * - after the fall, before the node sees the reset
      - error in the first idle slot, not performed
    * - while the node sees the reset
@@ -750,8 +755,9 @@ low until eight ``clk_hi`` cycles after the release.
 
 The timing-word receiver drives ``timing_ready`` from a register on the core
 clock. It changes its clock at the same slot boundary and in the same time as
-the frame timer. After a core reset it is on ``clk_hi`` before
-``core_reset_n`` is released. Its ``timing_ready`` may take any value until a
+the frame timer. In mode B it keeps ``clk_lo`` up to the second ``clk_lo``
+edge after the fall of ``core_reset_n``. After a core reset it is on
+``clk_hi`` before ``core_reset_n`` is released. Its ``timing_ready`` may take any value until a
 word is presented.
 
 Software writes the new clock to the block and to both neighbours within the
