@@ -14,13 +14,13 @@ set_max_delay 600 -ignore_clock_latency -from $read_gray -to $read_gray_stage
 set_false_path -hold -from $read_gray -to $read_gray_stage
 
 # reset handshake levels of the dfe side
-set dfe_handshake [get_pins {u_capture.dfe_request_reg*/CLK u_capture.dfe_hold_reg*/CLK}]
+set dfe_handshake [get_pins {u_capture.dfe_request_reg*/CLK u_capture.dfe_ack_reg*/CLK}]
 set dfe_handshake_stage [get_pins {u_capture.u_dfe_handshake_sync.stage1_reg*/D}]
 set_max_delay 600 -ignore_clock_latency -from $dfe_handshake -to $dfe_handshake_stage
 set_false_path -hold -from $dfe_handshake -to $dfe_handshake_stage
 
 # reset handshake levels of the core side
-set core_handshake [get_pins {u_capture.core_request_reg*/CLK u_capture.core_hold_reg*/CLK}]
+set core_handshake [get_pins {u_capture.core_request_reg*/CLK u_capture.core_ack_reg*/CLK}]
 set core_handshake_stage [get_pins {u_capture.u_core_handshake_sync.stage1_reg*/D}]
 set_max_delay 600 -ignore_clock_latency -from $core_handshake -to $core_handshake_stage
 set_false_path -hold -from $core_handshake -to $core_handshake_stage

@@ -451,6 +451,15 @@ phase pair, or of the last processed symbol where none had one. A slot in
 which no symbol was processed updates nothing, and its word carries
 hypothesis 00.
 
+The measurements belong to one slot. Capture marks the first entry that a
+slot gives the sequencer, a kept symbol or a skipped last symbol, and the
+sequencer starts the slot's accumulation there. A symbol opens a slot where a
+strobe was accepted since the previous symbol start, or where a strobe
+renumbers it. Slot numbers repeat, so the mark does not rest on them. A slot
+that forms no word therefore leaves nothing to the next slot's word. A kept
+symbol whose fill is abandoned passes its mark on to the next entry of its
+slot unless it was the slot's last.
+
 .. list-table:: Timing word
    :header-rows: 1
 
@@ -1061,14 +1070,23 @@ accepts a transfer while the logic behind it is in reset.
 Capture FIFO reset
 ~~~~~~~~~~~~~~~~~~
 
-Each side X of the FIFO keeps a request ``req_X`` to the other side and an
-in-reset flag ``hold_X``, which it sends back as acknowledge. ``req_X`` is
-set while X's domain reset is asserted, and cleared after the release once the
-synchronized ``hold`` of the other side is seen high. ``hold_X`` is the OR of
-X's domain reset, ``req_X`` and the synchronized ``req`` of the other side,
-and holds X's side of the FIFO in reset. The side that was reset releases
-first and the other follows, so a pulse of any length restarts both pointers
-once, and a reset of both sides at power-up releases both.
+Each side X of the FIFO keeps a request ``req_X`` to the other side and
+acknowledges the other side's request with ``ack_X``, a register that copies
+the synchronized request it sees and is held low while X's own domain is in
+reset. The handshake has four phases. ``req_X`` is raised by X's domain reset
+once the synchronized ``ack`` of the other side is low, and falls after the
+release once that ``ack`` is seen high. A reset that comes while the ``ack``
+of X's last request is still high leaves a pending restart, and ``req_X`` is
+raised again once that ``ack`` has fallen, so a stale acknowledge never ends a
+request. A reset while ``req_X`` is high needs no new request, since the
+other side holds its pointer at 0 from its first sight of the request to its
+last. ``hold_X`` is the OR of X's domain reset, the pending restart, ``req_X``
+and the synchronized ``req`` of the other side, and holds X's side of the FIFO
+in reset. Each acknowledge follows only a request, never a hold, so two
+pending sides cannot wait on each other. A pulse of any length, at any
+spacing from the one before, restarts both pointers at least once after its
+release, and a reset of both sides at power-up, released in any order,
+releases both.
 
 Ring handshake
 ~~~~~~~~~~~~~~
@@ -1084,7 +1102,10 @@ the ring node has acknowledged it. The ring node answers any pending request
 and any new one with an error status while the indication is seen, and
 ignores the acknowledge edge that may follow. From the reset until the ring
 node has acknowledged the indication, the core copies the synchronized
-request toggle into its acknowledge toggle and performs nothing. A core
+request toggle into its acknowledge toggle and performs nothing. Status and
+read data change only in a cycle in which the acknowledge toggle changes, to
+error and 0 where the copy changes it, so a response that the core has
+already answered holds while the ring node loads it. A core
 reset shorter than a ``ring_clk`` cycle therefore still ends with no stale
 request performed and none answered twice.
 

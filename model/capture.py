@@ -37,6 +37,7 @@ class Symbol:
         self.start_sample = start_sample
         self.index = index
         self.slot = None
+        self.slot_count = None
         self.kept = None
         self.last = False
         self.half = None
@@ -63,12 +64,16 @@ class Capture:
         self.fill_position = 0
         self.buffer = None
         self.history = []
+        # accepted strobes so far; a symbol's slot is told apart by it, since slot numbers repeat
+        self.slot_count = 0
 
     def strobe(self, slot_number):
+        self.slot_count += 1
         # a symbol that began up to 144 samples before the strobe is symbol 0
         if self.symbol is not None and self.symbol_sample <= STROBE_WINDOW:
             self.symbol.index = 0
             self.symbol.slot = slot_number
+            self.symbol.slot_count = self.slot_count
             self.index = 0
             self.strobe_age = None
         else:
@@ -86,6 +91,7 @@ class Capture:
                 self.index = min(self.index + 1, LAST_INDEX)
             self.symbol = Symbol(sample_number, self.index)
             self.symbol.slot = registers.slot_number
+            self.symbol.slot_count = self.slot_count
             self.history.append(self.symbol)
             self.symbol_sample = 0
 

@@ -118,14 +118,18 @@ def process_symbol(symbol, registers, store):
 
 
 class SlotAccumulator:
-    def __init__(self):
+    # the measurements of one slot's processed symbols; a symbol of another slot starts it again
+    def __init__(self, slot_count=None):
+        self.slot_count = slot_count
         self.processed = False
         self.paired = False
         self.delay = 0
         self.error = 0
         self.hypothesis = 0
 
-    def add(self, result):
+    def add(self, result, slot_count):
+        if slot_count != self.slot_count:
+            self.__init__(slot_count)
         self.processed = True
         self.delay = result.delay
         self.hypothesis = result.hypothesis
@@ -209,15 +213,19 @@ class Model:
             registers.processed = (registers.processed + 1) & 0xFF
             registers.last_delay = saturate(result.delay, 24)
             registers.last_error = saturate(result.error, 24)
-            self.slot.add(result)
+            self.slot.add(result, item.symbol.slot_count)
             if item.symbol.last:
-                self.issue_word(time, item.symbol.slot)
+                self.issue_word(time, item.symbol)
         elif kind == "word":
-            self.issue_word(time, item.symbol.slot)
+            self.issue_word(time, item.symbol)
 
-    def issue_word(self, time, slot_number):
+    # the word of the symbol's slot; a slot whose symbols were none of them processed updates nothing
+    def issue_word(self, time, symbol):
         registers = self.registers
+        slot_number = symbol.slot
         slot = self.slot
+        if slot.slot_count != symbol.slot_count:
+            slot = SlotAccumulator(symbol.slot_count)
         if slot.processed:
             registers.timing_state = saturate(registers.timing_state + (slot.delay >> registers.timing_gain), 24)
             registers.frequency_state = saturate(

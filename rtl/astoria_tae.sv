@@ -111,6 +111,8 @@ module astoria_tae #(
   logic              decided_last;
   logic [7:0]        decided_slot;
   logic [3:0]        decided_index;
+  logic              decided_first;
+  logic              symbol_first;
 
   // engine commands
   logic              fft_start;
@@ -264,11 +266,13 @@ module astoria_tae #(
     .symbol_index       (symbol_index),
     .symbol_or0         (symbol_or0),
     .symbol_or1         (symbol_or1),
+    .symbol_first       (symbol_first),
     .reference_decided  (reference_decided),
     .decided_kept       (decided_kept),
     .decided_last       (decided_last),
     .decided_slot       (decided_slot),
     .decided_index      (decided_index),
+    .decided_first      (decided_first),
     .half_release       (half_release),
     .half_release_index (half_release_index),
     .mux_select         (mux_select),
@@ -436,11 +440,13 @@ module astoria_tae #(
     .symbol_index           (symbol_index),
     .symbol_or0             (symbol_or0),
     .symbol_or1             (symbol_or1),
+    .symbol_first           (symbol_first),
     .reference_decided      (reference_decided),
     .decided_kept           (decided_kept),
     .decided_last           (decided_last),
     .decided_slot           (decided_slot),
     .decided_index          (decided_index),
+    .decided_first          (decided_first),
     .fft_start              (fft_start),
     .fft_inverse            (fft_inverse),
     .fft_half               (fft_half),

@@ -26,12 +26,14 @@ module tae_capture (
   output logic [3:0]       symbol_index,
   output logic [16:0]      symbol_or0,
   output logic [16:0]      symbol_or1,
+  output logic             symbol_first,
 
   output logic             reference_decided,
   output logic             decided_kept,
   output logic             decided_last,
   output logic [7:0]       decided_slot,
   output logic [3:0]       decided_index,
+  output logic             decided_first,
 
   input  logic             half_release,
   input  logic             half_release_index,
@@ -48,11 +50,13 @@ module tae_capture (
 
   logic             dfe_reset_local;
   logic             dfe_request_reg;
-  logic             dfe_hold_reg;
+  logic             dfe_restart_pending;
+  logic             dfe_raise;
+  logic             dfe_ack_reg;
   logic             dfe_hold;
   logic             core_request_at_dfe;
-  logic             core_hold_at_dfe;
-  logic             core_hold_seen;
+  logic             core_ack_at_dfe;
+  logic             core_ack_seen;
   logic [4:0]       write_pointer;
   logic [4:0]       write_next;
   logic [4:0]       write_gray;
@@ -63,11 +67,13 @@ module tae_capture (
   logic [15:0][64:0] fifo_storage;
   logic             reset_local;
   logic             core_request_reg;
-  logic             core_hold_reg;
+  logic             core_restart_pending;
+  logic             core_raise;
+  logic             core_ack_reg;
   logic             hold;
   logic             dfe_request_at_core;
-  logic             dfe_hold_at_core;
-  logic             dfe_hold_seen;
+  logic             dfe_ack_at_core;
+  logic             dfe_ack_seen;
   logic [4:0]       write_gray_at_core;
   logic [4:0]       write_pointer_at_core;
   logic [4:0]       read_pointer;
@@ -160,24 +166,37 @@ module tae_capture (
   always_ff @(posedge dfe_clock)
     dfe_reset_local <= dfe_reset;
 
-  // fifo reset handshake, dfe side
+  // FIFO reset handshake. Each side's reset raises a request level that the other side holds its
+  // pointer on and acknowledges with a registered copy of the request it sees. The request falls on
+  // that acknowledge, and a new request is raised only once the acknowledge of the last has fallen,
+  // so that no stale acknowledge can end it. A reset that comes while the acknowledge is still high
+  // keeps the side holding as a pending restart until then. A reset while the request is up needs
+  // no new request, since the other side holds its pointer at 0 from its first sight of the request
+  // to its last. An acknowledge is held low while its own side is in reset.
+
+  // dfe side
   tae_sync #(
     .WIDTH(2)
   ) u_core_handshake_sync (
     .clock(dfe_clock),
-    .d    ({core_request_reg, core_hold_reg}),
-    .q    ({core_request_at_dfe, core_hold_at_dfe})
+    .d    ({core_request_reg, core_ack_reg}),
+    .q    ({core_request_at_dfe, core_ack_at_dfe})
   );
 
-  assign dfe_hold = dfe_reset_local || dfe_request_reg || core_request_at_dfe;
+  assign dfe_raise = (dfe_reset_local || dfe_restart_pending) && !core_ack_seen;
+  assign dfe_hold = dfe_reset_local || dfe_restart_pending || dfe_request_reg || core_request_at_dfe;
 
   always_ff @(posedge dfe_clock) begin
-    core_hold_seen <= core_hold_at_dfe;
-    dfe_hold_reg <= dfe_hold;
+    core_ack_seen <= core_ack_at_dfe;
     if (dfe_reset_local)
+      dfe_ack_reg <= 1'b0;
+    else
+      dfe_ack_reg <= core_request_at_dfe;
+    if (dfe_raise)
       dfe_request_reg <= 1'b1;
-    else if (core_hold_seen)
+    else if (core_ack_seen && !dfe_reset_local)
       dfe_request_reg <= 1'b0;
+    dfe_restart_pending <= !dfe_raise && (dfe_restart_pending || (dfe_reset_local && !dfe_request_reg));
   end
 
   // write pointer
@@ -211,27 +230,32 @@ module tae_capture (
   always_ff @(posedge clock)
     reset_local <= reset;
 
-  // fifo reset handshake, core side
+  // FIFO reset handshake, core side. The other side's request acts straight from the synchronizer,
+  // so that its hold starts no later than a pointer jump can be seen. Its acknowledge is registered
+  // once more before it releases this side, so that the pointer synchronizer has settled on the
+  // restarted pointer first.
   tae_sync #(
     .WIDTH(2)
   ) u_dfe_handshake_sync (
     .clock(clock),
-    .d    ({dfe_request_reg, dfe_hold_reg}),
-    .q    ({dfe_request_at_core, dfe_hold_at_core})
+    .d    ({dfe_request_reg, dfe_ack_reg}),
+    .q    ({dfe_request_at_core, dfe_ack_at_core})
   );
 
-  // The other side's request acts straight from the synchronizer, so that its hold starts no later
-  // than a pointer jump can be seen. Its hold is registered once more before it releases this side,
-  // so that the pointer synchronizer has settled on the restarted pointer first.
-  assign hold = reset_local || core_request_reg || dfe_request_at_core;
+  assign core_raise = (reset_local || core_restart_pending) && !dfe_ack_seen;
+  assign hold = reset_local || core_restart_pending || core_request_reg || dfe_request_at_core;
 
   always_ff @(posedge clock) begin
-    dfe_hold_seen <= dfe_hold_at_core;
-    core_hold_reg <= hold;
+    dfe_ack_seen <= dfe_ack_at_core;
     if (reset_local)
+      core_ack_reg <= 1'b0;
+    else
+      core_ack_reg <= dfe_request_at_core;
+    if (core_raise)
       core_request_reg <= 1'b1;
-    else if (dfe_hold_seen)
+    else if (dfe_ack_seen && !reset_local)
       core_request_reg <= 1'b0;
+    core_restart_pending <= !core_raise && (core_restart_pending || (reset_local && !core_request_reg));
   end
 
   // read pointer
@@ -325,6 +349,33 @@ module tae_capture (
     end
   end
 
+  // Slot boundaries in the decision stream. The first entry that a slot gives the sequencer, a kept
+  // symbol or a skipped last symbol, is marked, and the sequencer starts the slot's accumulation
+  // there. A symbol opens a slot where a strobe has come since the last symbol start, or where a
+  // strobe renumbers it. A kept symbol whose fill is abandoned gives no entry unless it is the
+  // slot's last, so its mark passes on to the next entry of its slot.
+  logic slot_pending;
+  logic entry_first;
+  logic fill_first;
+
+  always_ff @(posedge clock) begin
+    if (reset_local) begin
+      slot_pending <= 1'b0;
+      entry_first <= 1'b1;
+    end else begin
+      if (symbol_start)
+        slot_pending <= 1'b0;
+      else if (slot_start_delayed && !symbol_early)
+        slot_pending <= 1'b1;
+      if ((symbol_start && (slot_pending || slot_start_delayed)) || (slot_start_delayed && symbol_early))
+        entry_first <= 1'b1;
+      else if (abandon && !fill_final && fill_first)
+        entry_first <= 1'b1;
+      else if (keep || (decide && last_reference))
+        entry_first <= 1'b0;
+    end
+  end
+
   // prefix end
   always_comb begin
     highest_set = '0;
@@ -400,6 +451,7 @@ module tae_capture (
       fill_slot <= current_slot;
       fill_index <= current_index;
       fill_final <= last_reference;
+      fill_first <= entry_first;
     end else if (prefix_valid && filling && prefix_start) begin
       filling <= 1'b0;
     end else if (prefix_valid && filling) begin
@@ -448,6 +500,7 @@ module tae_capture (
       decided_last <= 1'b0;
       decided_slot <= '0;
       decided_index <= '0;
+      decided_first <= 1'b0;
       skipped_count <= '0;
     end else begin
       reference_decided <= decide || abandon;
@@ -456,12 +509,14 @@ module tae_capture (
         decided_last <= fill_final;
         decided_slot <= fill_slot;
         decided_index <= fill_index;
+        decided_first <= fill_first;
         skipped_count <= skipped_count + 16'd1;
       end else if (decide) begin
         decided_kept <= keep;
         decided_last <= last_reference;
         decided_slot <= current_slot;
         decided_index <= current_index;
+        decided_first <= entry_first;
         if (!keep)
           skipped_count <= skipped_count + 16'd1;
       end
@@ -515,6 +570,7 @@ module tae_capture (
       symbol_half <= 1'b0;
       symbol_slot <= '0;
       symbol_index <= '0;
+      symbol_first <= 1'b0;
       symbol_or0 <= '0;
       symbol_or1 <= '0;
     end else begin
@@ -524,6 +580,7 @@ module tae_capture (
         symbol_half <= fill_half;
         symbol_slot <= fill_slot;
         symbol_index <= fill_index;
+        symbol_first <= fill_first;
         symbol_or0 <= {1'b0, or_antenna0};
         symbol_or1 <= {1'b0, or_antenna1};
       end

@@ -124,13 +124,17 @@ module tae_registers (
   end
 
   // response and acknowledge
-  // The copied acknowledge and the error status leave together, so that a ring node which sees the
-  // acknowledge before the indication still answers its pending request with an error.
+  // Status and data change only in a cycle in which the acknowledge toggle changes, so that they
+  // hold while the ring node may load them. The copied acknowledge and the error status leave
+  // together, so that a ring node which sees the acknowledge before the indication still answers
+  // its pending request with an error.
   always_ff @(posedge clock) begin
     if (copy_request) begin
       core_ack_toggle <= request_seen;
-      core_status <= STATUS_ERROR;
-      core_read_data <= '0;
+      if (core_ack_toggle != request_seen) begin
+        core_status <= STATUS_ERROR;
+        core_read_data <= '0;
+      end
     end else if (access_valid) begin
       core_ack_toggle <= !core_ack_toggle;
       core_status <= access_error ? STATUS_ERROR : STATUS_OK;

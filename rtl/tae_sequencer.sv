@@ -42,11 +42,13 @@ module tae_sequencer (
   input  logic [3:0]          symbol_index,
   input  logic [16:0]         symbol_or0,
   input  logic [16:0]         symbol_or1,
+  input  logic                symbol_first,
   input  logic                reference_decided,
   input  logic                decided_kept,
   input  logic                decided_last,
   input  logic [7:0]          decided_slot,
   input  logic [3:0]          decided_index,
+  input  logic                decided_first,
   output logic                fft_start,
   output logic                fft_inverse,
   output logic                fft_half,
@@ -184,6 +186,7 @@ module tae_sequencer (
   logic [16:0] queue_or0 [2];
   logic [16:0] queue_or1 [2];
   logic queue_last [2];
+  logic queue_first [2];
   logic pop;
   logic last_pending;
   logic [7:0] last_slot;
@@ -213,6 +216,7 @@ module tae_sequencer (
       queue_or0[0] <= queue_or0[1];
       queue_or1[0] <= queue_or1[1];
       queue_last[0] <= queue_last[1];
+      queue_first[0] <= queue_first[1];
     end
     position = queue_count - 2'(pop);
     if (symbol_ready) begin
@@ -222,6 +226,7 @@ module tae_sequencer (
       queue_or0[position[0]] <= symbol_or0;
       queue_or1[position[0]] <= symbol_or1;
       queue_last[position[0]] <= last_pending && last_slot == symbol_slot && last_index == symbol_index;
+      queue_first[position[0]] <= symbol_first;
     end
   end
 
@@ -229,6 +234,7 @@ module tae_sequencer (
   logic marker_pending;
   logic [7:0] marker_slot;
   logic [1:0] marker_ahead;
+  logic marker_first;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -261,6 +267,7 @@ module tae_sequencer (
       marker_pending <= 1'b1;
       marker_slot <= decided_slot;
       marker_ahead <= queue_count - 2'(pop);
+      marker_first <= decided_first;
     end else if (marker_fire) begin
       marker_pending <= 1'b0;
     end else if (pop && marker_ahead != '0) begin
@@ -602,9 +609,10 @@ module tae_sequencer (
       endcase
     end
 
-  // slot accumulation: the last processed symbol, and the error of the latest pair
+  // slot accumulation: the last processed symbol, and the error of the latest pair. It starts again
+  // at the first entry of a slot, so that a slot which formed no word leaves nothing to the next.
   always_ff @(posedge clock)
-    if (reset_local || state == LOOP_WORD) begin
+    if (reset_local || state == LOOP_WORD || (marker_fire && marker_first)) begin
       slot_processed <= 1'b0;
       slot_paired <= 1'b0;
       slot_delay <= '0;
@@ -614,9 +622,9 @@ module tae_sequencer (
       slot_processed <= 1'b1;
       slot_delay <= symbol_delay;
       slot_hypothesis <= shift_of(winner);
-      if (paired || !slot_paired)
+      if (paired || !slot_paired || queue_first[0])
         slot_error <= symbol_error;
-      slot_paired <= slot_paired || paired;
+      slot_paired <= (slot_paired && !queue_first[0]) || paired;
     end
 
   always_ff @(posedge clock)

@@ -74,8 +74,8 @@ reason = "Gray pointers of the capture FIFO, one bit changing a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.dfe_request_reg*", "u_capture.dfe_hold_reg*", "u_capture.core_request_reg*", "u_capture.core_hold_reg*"]
-reason = "reset request and hold levels of the capture FIFO's two sides"
+from = ["u_capture.dfe_request_reg*", "u_capture.dfe_ack_reg*", "u_capture.core_request_reg*", "u_capture.core_ack_reg*"]
+reason = "reset request and acknowledge levels of the capture FIFO's two sides"
 
 [[crossing]]
 scheme = "qualified"

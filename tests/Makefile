@@ -1,4 +1,4 @@
-# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|sram_clock|clock_mux_gates]
+# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|sram_clock|ring_response|fifo_reset|clock_mux_gates]
 
 THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
 ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
@@ -36,7 +36,7 @@ CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
 MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-TESTS := clock_mux reset burst gray sram_clock
+TESTS := clock_mux reset burst gray sram_clock ring_response fifo_reset
 
 .PHONY: all $(TESTS) clock_mux_gates check-tools
 
@@ -182,3 +182,19 @@ sram_clock: check-tools $(CELLS)
 	done; \
 	test $$failed -eq 0 || { echo "SRAM CLOCK FAIL: $$failed runs"; exit 1; }
 	@echo "sram_clock: passed"
+
+# A read of IDENTITY over the ring with a core reset of the minimum width swept across the
+# acknowledge's crossing (tests/ring_response/tb_ring_response.sv). RING_RESPONSE_SOURCES replaces
+# the design's files, for the RTL before a mend.
+RING_RESPONSE_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_reset_sync.sv tae_ring_node.sv tae_registers.sv)
+
+ring_response: check-tools $(CELLS)
+	$(call run_test,ring_response,tb_ring_response,$(RING_RESPONSE_SOURCES),RING RESPONSE PASS)
+
+# Capture alone under two core resets of the minimum width, the second 20 to 120 ns after the first,
+# with a sample on every dfe_clk edge (tests/fifo_reset/tb_fifo_reset.sv). It reuses the Gray pointer
+# monitor of tests/gray. FIFO_RESET_SOURCES replaces the design's files, for the RTL before a mend.
+FIFO_RESET_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_reset_sync.sv tae_capture.sv)
+
+fifo_reset: check-tools $(CELLS)
+	$(call run_test,fifo_reset,tb_fifo_reset,+incdir+$(ROOT)/tests/gray $(FIFO_RESET_SOURCES),FIFO RESET PASS)

@@ -231,7 +231,7 @@ EOF
       # the core side of the capture FIFO starts its hold one cycle after the restarted write pointer
       # can reach it; the testbench alone passes on it
       mkdir -p "$work/gray_hold_rtl"
-      sed -e 's/assign hold = reset_local || core_request_reg || dfe_request_at_core;/assign hold = reset_local || core_request_reg || dfe_hold_seen;/' \
+      sed -e 's/assign hold = reset_local || core_restart_pending || core_request_reg || dfe_request_at_core;/assign hold = reset_local || core_restart_pending || core_request_reg || core_ack_reg;/' \
         rtl/tae_capture.sv > "$work/gray_hold_rtl/tae_capture.sv"
       if cmp -s rtl/tae_capture.sv "$work/gray_hold_rtl/tae_capture.sv"; then
         echo "bad_inputs: gray_hold: the fault could not be planted"

@@ -67,6 +67,8 @@ module sequencer_tb;
   logic decided_last = 1'b0;
   logic [7:0] decided_slot = '0;
   logic [3:0] decided_index = '0;
+  logic decided_first = 1'b0;
+  logic symbol_first = 1'b0;
   logic fft_start;
   logic fft_inverse;
   logic fft_half;
@@ -144,11 +146,13 @@ module sequencer_tb;
     .symbol_index           (symbol_index),
     .symbol_or0             (symbol_or0),
     .symbol_or1             (symbol_or1),
+    .symbol_first           (symbol_first),
     .reference_decided      (reference_decided),
     .decided_kept           (decided_kept),
     .decided_last           (decided_last),
     .decided_slot           (decided_slot),
     .decided_index          (decided_index),
+    .decided_first          (decided_first),
     .fft_start              (fft_start),
     .fft_inverse            (fft_inverse),
     .fft_half               (fft_half),
@@ -429,6 +433,7 @@ module sequencer_tb;
             decided_last = value[1];
             decided_slot = value[9:2];
             decided_index = value[13:10];
+            decided_first = value[14];
           end
           READY: begin
             symbol_ready = 1'b1;
@@ -438,6 +443,7 @@ module sequencer_tb;
             half_prefix[value[0]] = prefix_lengths[9 * value[12:9] +: 9];
             symbol_or0 = value[29:13];
             symbol_or1 = value[46:30];
+            symbol_first = value[47];
           end
           WRITE_SLOT: begin
             slot_number_write = 1'b1;

@@ -39,8 +39,8 @@ TIMING_GAIN = 2
 FREQUENCY_GAIN = 3
 PREFIX = [352] + [288 + 8 * index for index in range(1, 14)]
 # every strobe of the scenario but the one in the clock switch gap
-ACCEPTED_STROBES = 11
-FINAL_SLOT = 1
+ACCEPTED_STROBES = 15
+FINAL_SLOT = 5
 
 
 def write_words(path, words, bits):
@@ -99,7 +99,8 @@ def run_bench(top, sources, folder, plusargs, seed=1):
 class Symbol:
     """One captured symbol and the values that the stub units give for it."""
 
-    def __init__(self, rng, half, slot, index, last, kind="random"):
+    def __init__(self, rng, half, slot, index, last, kind="random", first=False):
+        self.first = first
         self.half = half
         self.slot = slot
         self.index = index
@@ -223,14 +224,19 @@ class Expected:
         result.hypothesis = winner
         result.paired = paired
         result.error = error
-        self.slot.add(result)
+        # the first entry of a slot starts its accumulation
+        if symbol.first:
+            self.slot = SlotAccumulator()
+        self.slot.add(result, None)
 
     @staticmethod
     def correlator(symbol, phase_pass, antenna, shift, accumulate):
         return (2 << 60 | phase_pass | antenna << 1 | symbol.half << 2 | (shift & 3) << 3 | accumulate << 5
                 | symbol.slot << 6 | symbol.index << 14)
 
-    def word(self, slot_number, clock, timing_override=None):
+    def word(self, slot_number, clock, timing_override=None, first=False):
+        if first:
+            self.slot = SlotAccumulator()
         slot = self.slot
         if slot.processed:
             self.timing = saturate(self.timing + (slot.delay >> TIMING_GAIN), 24)
@@ -255,18 +261,18 @@ def scenario(rng):
     def ready(cycle, symbol):
         symbols.append(symbol)
         event(cycle, READY, symbol.half | symbol.slot << 1 | symbol.index << 9 | symbol.input_ors[0] << 13
-              | symbol.input_ors[1] << 30)
+              | symbol.input_ors[1] << 30 | int(symbol.first) << 47)
 
-    def decide(cycle, kept, last, slot, index):
-        event(cycle, DECIDE, kept | last << 1 | slot << 2 | index << 10)
+    def decide(cycle, kept, last, slot, index, first=0):
+        event(cycle, DECIDE, kept | last << 1 | slot << 2 | index << 10 | first << 14)
 
     event(10, TIMING_READY, 1)
     event(50, STROBE)
 
     # slot 1: two symbols queued, the second one symbol after the first
-    a = Symbol(rng, 0, 1, 2, False, "equal")
+    a = Symbol(rng, 0, 1, 2, False, "equal", first=True)
     b = Symbol(rng, 1, 1, 3, True, "forward")
-    decide(100, 1, 0, 1, 2)
+    decide(100, 1, 0, 1, 2, 1)
     ready(200, a)
     decide(300, 1, 1, 1, 3)
     ready(400, b)
@@ -276,8 +282,8 @@ def scenario(rng):
 
     # slot 2: the last symbol skipped behind a kept one
     event(2000, STROBE)
-    c = Symbol(rng, 0, 2, 2, False, "sides")
-    decide(2100, 1, 0, 2, 2)
+    c = Symbol(rng, 0, 2, 2, False, "sides", first=True)
+    decide(2100, 1, 0, 2, 2, 1)
     ready(2200, c)
     decide(2300, 0, 1, 2, 3)
     expected.process(c)
@@ -285,8 +291,8 @@ def scenario(rng):
 
     # slot 3: nothing processed, then ring writes of both loop states
     event(3500, STROBE)
-    decide(3600, 0, 1, 3, 3)
-    expected.word(3, 0)
+    decide(3600, 0, 1, 3, 3, 1)
+    expected.word(3, 0, first=True)
     event(3800, WRITE_TIMING, 0x7FFF00)
     event(3800, WRITE_FREQUENCY, 0x800010)
     expected.timing = wrap(0x7FFF00, 24)
@@ -295,14 +301,14 @@ def scenario(rng):
     # slots 4 to 6: the receiver stalls, so the third word replaces the queued one
     event(4000, STROBE)
     event(4050, TIMING_READY, 0)
-    decide(4100, 0, 1, 4, 3)
-    expected.word(4, 0)
+    decide(4100, 0, 1, 4, 3, 1)
+    expected.word(4, 0, first=True)
     event(4200, STROBE)
-    decide(4300, 0, 1, 5, 3)
-    replaced = expected.word(5, 0)
+    decide(4300, 0, 1, 5, 3, 1)
+    replaced = expected.word(5, 0, first=True)
     event(4400, STROBE)
-    decide(4500, 0, 1, 6, 3)
-    expected.word(6, 0)
+    decide(4500, 0, 1, 6, 3, 1)
+    expected.word(6, 0, first=True)
     event(4600, TIMING_READY, 1)
 
     # slot 6 index 13, then slot 7 indexes 0 and 1: pairs across the slot boundary
@@ -312,9 +318,9 @@ def scenario(rng):
     expected.process(d)
     expected.word(6, 0)
     event(6000, STROBE)
-    e = Symbol(rng, 0, 7, 0, False)
+    e = Symbol(rng, 0, 7, 0, False, first=True)
     f = Symbol(rng, 1, 7, 1, True)
-    decide(6100, 1, 0, 7, 0)
+    decide(6100, 1, 0, 7, 0, 1)
     ready(6200, e)
     decide(6300, 1, 1, 7, 1)
     ready(6400, f)
@@ -326,8 +332,8 @@ def scenario(rng):
 
     # clock switch at a strobe while a word waits; a strobe in the gap is ignored
     event(8000, TIMING_READY, 0)
-    decide(8050, 0, 1, 8, 3)
-    expected.word(8, 0)
+    decide(8050, 0, 1, 8, 3, 1)
+    expected.word(8, 0, first=True)
     event(8100, CLOCK_SELECT, 1)
     event(8200, STROBE)
     expected.store.clear()
@@ -335,9 +341,9 @@ def scenario(rng):
     event(8400, TIMING_READY, 1)
 
     # the switch cleared the estimates: no pair for index 2, then a pair for index 3
-    g = Symbol(rng, 0, 7, 2, False)
+    g = Symbol(rng, 0, 7, 2, False, first=True)
     h = Symbol(rng, 1, 7, 3, True)
-    decide(8500, 1, 0, 7, 2)
+    decide(8500, 1, 0, 7, 2, 1)
     ready(8600, g)
     decide(8700, 1, 1, 7, 3)
     ready(8800, h)
@@ -351,9 +357,9 @@ def scenario(rng):
     event(10600, STROBE)
 
     # slot 0: one symbol in work, one queued, and the last skipped behind both
-    p = Symbol(rng, 0, 0, 2, False)
+    p = Symbol(rng, 0, 0, 2, False, first=True)
     q = Symbol(rng, 1, 0, 3, False)
-    decide(10700, 1, 0, 0, 2)
+    decide(10700, 1, 0, 0, 2, 1)
     ready(10800, p)
     decide(10900, 1, 0, 0, 3)
     ready(11000, q)
@@ -364,12 +370,41 @@ def scenario(rng):
 
     # slot 1: one unpaired symbol, whose error must not come from the slot before
     event(12500, STROBE)
-    r = Symbol(rng, 0, 1, 3, True)
-    decide(12600, 1, 1, 1, 3)
+    r = Symbol(rng, 0, 1, 3, True, first=True)
+    decide(12600, 1, 1, 1, 3, 1)
     ready(12700, r)
     expected.process(r)
     expected.word(1, 1)
-    event(13500, END)
+
+    # slot 2: a paired symbol and no word, as the slot's last symbol is never decided; slot 3: one
+    # unpaired symbol, whose word carries its own error and no pair
+    event(14000, STROBE)
+    s = Symbol(rng, 0, 2, 2, False, first=True)
+    t = Symbol(rng, 1, 2, 3, False)
+    decide(14100, 1, 0, 2, 2, 1)
+    ready(14200, s)
+    decide(14300, 1, 0, 2, 3)
+    ready(14400, t)
+    expected.process(s)
+    expected.process(t)
+    event(16000, STROBE)
+    u = Symbol(rng, 0, 3, 4, True, first=True)
+    decide(16100, 1, 1, 3, 4, 1)
+    ready(16200, u)
+    expected.process(u)
+    expected.word(3, 1)
+
+    # slot 4: one processed symbol and no word; slot 5: its last symbol skipped, so its word carries
+    # nothing processed and leaves both loops
+    event(17500, STROBE)
+    v = Symbol(rng, 1, 4, 2, False, first=True)
+    decide(17600, 1, 0, 4, 2, 1)
+    ready(17700, v)
+    expected.process(v)
+    event(19000, STROBE)
+    decide(19100, 0, 1, 5, 3, 1)
+    expected.word(5, 1, first=True)
+    event(20000, END)
 
     transferred = [word for number, word in enumerate(expected.words) if number != replaced]
     return events, symbols, expected, transferred
