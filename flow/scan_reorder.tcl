@@ -21,7 +21,8 @@ namespace eval scan_reorder {
     return [expr {[lsearch -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1] >= 0}]
   }
 
-  # the flop or port behind a scan input, through the buffers and inverter pairs of placement
+  # the flop or port behind a scan input, through the buffers and inverter pairs of placement, whose
+  # repair may also use the kit's clock inverters
   proc source_of {net {from_port 0}} {
     set inverted 0
     set cells {}
@@ -38,10 +39,10 @@ namespace eval scan_reorder {
       if {[string match SDFH* $master]} {
         return [list flop $inst $inverted $cells]
       }
-      if {![regexp {^(BUF|INV)} $master]} {
+      if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
         return [list other $inst $inverted $cells]
       }
-      if {[string match INV* $master]} {
+      if {[regexp {^(CK)?INV} $master]} {
         set inverted [expr {!$inverted}]
       }
       set from_port 0
