@@ -243,12 +243,15 @@ def dfe_reset(mark, cycles):
 # comes 10 samples after strobe 0, which is 40 samples ahead of symbol 0. Another falls at sample 20 of
 # symbol 0, which strobe 1 follows 100 samples after its start. One of 8 cycles drops 11 samples between
 # strobe 2 and a start 150 samples after it, 139 counted. The reset 2,000 samples after strobe 1 lies in a
-# symbol that is no reference, and the last one in the prefix of reference symbol 1 of slot 2.
+# symbol that is no reference, and the one after it in the prefix of reference symbol 1 of slot 2. In
+# slot 3 symbol 1 is processed and symbol 2 is cut in its prefix after its settle point, so the slot gives
+# no word. Slot 4 processes nothing: symbol 1 is cut in its prefix and symbol 2's fill is abandoned, and
+# its word must leave both loops as they were.
 def dfe_reset_case():
-    layout = [symbol for slot in range(3) for symbol in slot_symbols(slot, 3, (1, 2))]
-    strobes = [(0, -40), (3, 100), (6, -150)]
+    layout = [symbol for slot in range(5) for symbol in slot_symbols(slot, 3, (1, 2))]
+    strobes = [(0, -40), (3, 100), (6, -150), (9, -40), (12, -40)]
     events = [dfe_reset((0, -30), 3), dfe_reset((3, 20), 3), dfe_reset((3, 2100), 3), dfe_reset((6, -90), 8),
-              dfe_reset((7, 100), 3)]
+              dfe_reset((7, 100), 3), dfe_reset((11, 200), 3), dfe_reset((13, 200), 3), dfe_reset((14, 800), 3)]
     return PlannedCase("dfe_reset", layout, strobes, events, 1, mask=0x0006, sequence_id=0x2C5, seed=21,
                        delay=33, fraction=0.4)
 
@@ -266,16 +269,20 @@ def clock_switch_case():
                        slots_per_frame=10, seed=22, delay=21, fraction=0.6)
 
 
-# Writes during traffic. The testbench resets the core at the start of slot 1's symbol 0, so the
-# symbols after it keep index 13 until strobe 1, and REFERENCE 0x2000 makes each of them the last
-# reference symbol of its slot. PREFIX_13 is lengthened before I1 settles and shortened between I2's
-# settle point and its prefix end, below the count reached. The third index-13 symbol finds both halves
-# held. In slot 2 PREFIX_0 is shortened before J0 settles and lengthened again after J0's frequency
-# error, and strobe 2 renumbers the next symbol to 0 after its start. In slot 3, PREFIX_1 is shortened
-# and PREFIX_4 lengthened between each symbol's decision and its frequency error, REFERENCE bit 2 is
-# set after symbol 2's prefix end and enable after symbol 5's. The mode B writes follow symbol 7's
-# settle point: PREFIX_7 before its prefix end, PREFIX_0 after slot 3's symbol 0 is done. Symbol 0 of
-# slot 4 comes at the mode B rate, renumbered by strobe 3 after its start.
+# Writes during traffic. The testbench resets the core at the start of slot 1's symbol 0, so the symbols
+# after it keep index 13 until strobe 1, and REFERENCE 0x2000 makes each of them the last reference
+# symbol of its slot. PREFIX_13 is lengthened before I1 settles and shortened between I2's settle point
+# and its prefix end, below the count reached. The third index-13 symbol finds both halves held. In slot
+# 2 PREFIX_0 is shortened before J0 settles and lengthened again after J0's frequency error. After J0's
+# decision REFERENCE 0x0006 makes symbols 1 and 2 a second measurement, and enable is cleared before
+# symbol 2's prefix end, so symbol 1 is processed with a phase pair and forms no word. Symbol 1 carries
+# data, so its measurement is noise that no word may show. REFERENCE 0x0001 and enable are written back
+# before slot 3, and strobe 2 renumbers the next symbol to 0 after its start. Its word carries that
+# symbol alone, without a pair. In slot 3, PREFIX_1 is shortened and PREFIX_4 lengthened between each
+# symbol's decision and its frequency error, REFERENCE bit 2 is set after symbol 2's prefix end and
+# enable after symbol 5's. The mode B writes follow symbol 7's settle point: PREFIX_7 before its prefix
+# end, PREFIX_0 after slot 3's symbol 0 is done. Symbol 0 of slot 4 comes at the mode B rate, renumbered
+# by strobe 3 after its start.
 def register_writes_case():
     index_13 = 1 << 13
     layout = [(1, 0, 352, False, 1), (1, 13, 320, True, 1), (1, 13, 352, True, 1), (1, 13, 288, True, 1)]
@@ -287,7 +294,9 @@ def register_writes_case():
     events = [write((0, 420), REFERENCE, index_13),
               write((1, 60), PREFIX_BASE + 13, 320), write((2, 300), PREFIX_BASE + 13, 288),
               write((3, 1000), REFERENCE, 0x0001),
-              write((4, 60), PREFIX_BASE + 0, 320), write((6, 1500), PREFIX_BASE + 0, 352),
+              write((4, 60), PREFIX_BASE + 0, 320), write((4, 1500), REFERENCE, 0x0006),
+              write((5, 2500), CONTROL, 0), write((6, 1000), REFERENCE, 0x0001),
+              write((6, 1500), PREFIX_BASE + 0, 352), write((6, 2000), CONTROL, 1),
               write((7, 2500), REFERENCE, 0x0002), write((8, 1500), PREFIX_BASE + 1, 288),
               write((9, 1000), REFERENCE, 0x0006), write((9, 2500), REFERENCE, 0x0018),
               write((11, 1500), PREFIX_BASE + 4, 320), write((11, 2500), CONTROL, 0),

@@ -15,6 +15,9 @@ module tb_astoria_tae;
   localparam realtime RING_HALF = 10.0;
   localparam realtime CORE_RESET_WIDTH = 4.068;
   localparam realtime RING_RESET_WIDTH = 60.0;
+  localparam realtime RESET_PAIR_SPACING = 34.0;
+  localparam realtime RESET_PAIR_LEAD = 15.4;
+  localparam int RESET_PAIR_START = 130;
   localparam logic [7:0] EVENT_WRITE = 8'd1;
   localparam logic [7:0] EVENT_DFE_RESET = 8'd2;
 
@@ -953,12 +956,57 @@ module tb_astoria_tae;
     if (line_taken >= strobe_line(2))
       fail("core_reset: reconfiguration not finished before the next strobe");
     status_processed_drop = $countones(shadow[REFERENCE][13:0]) * (lost + 1);
+    core_reset_pair(2, state);
+  endtask
+
+  // Two minimum core resets RESET_PAIR_SPACING apart, the second released RESET_PAIR_LEAD (eight core
+  // cycles and 10 ns) ahead of the dfe edge that gives the strobe, with the strobe moved to
+  // RESET_PAIR_START samples ahead of symbol 0. A FIFO whose write side restarts late reads stale entries
+  // after the strobe, so the start is counted outside the window, the slot stays at index 13 and its
+  // word is lost. The configuration and loop state are written again after the strobe, and the slot
+  // number before symbol 1.
+  task automatic core_reset_pair(int strobe, logic [63:0] state);
+    int start_line;
+    int frame;
+    logic [31:0] read_data;
+    start_line = strobe_line(strobe);
+    while (start_line < line_count && !sample_lines[start_line][65])
+      start_line++;
+    strobe_lines[strobe] = 32'(start_line - RESET_PAIR_START * lines_per_sample);
+    if (start_line >= line_count || line_taken >= strobe_line(strobe) - 10)
+      fail($sformatf("core reset pair: no start after strobe %0d, or too late to move the strobe", strobe));
+
+    do begin
+      @(posedge dfe_clk);
+      #0.1;
+    end while (line_taken < strobe_line(strobe) - 10);
+    claim_ring();
+    #(20.0 * DFE_HALF - 0.1 - RESET_PAIR_LEAD - CORE_RESET_WIDTH - RESET_PAIR_SPACING);
+    core_reset_assert();
+    #(CORE_RESET_WIDTH);
+    core_reset_release();
+    #(RESET_PAIR_SPACING - CORE_RESET_WIDTH);
+    core_reset_assert();
+    #(CORE_RESET_WIDTH);
+    core_reset_release();
+
+    access_after_reset(COMMAND_READ, IDENTITY, 32'd0, read_data);
+    apply_configuration();
+    frame = int'(shadow[SLOT][15:8]);
+    write_register(SLOT, {16'd0, 8'(frame), 8'(int'(state[55:48]) % frame)});
+    write_register(TIMING, {8'd0, state[23:0]});
+    write_register(FREQUENCY, {8'd0, state[47:24]});
+    if (line_taken >= start_line + (int'(shadow[PREFIX]) + BODY) * lines_per_sample)
+      fail("core reset pair: reconfiguration not finished before symbol 1");
+    scenario_on_ring = 0;
   endtask
 
   // the case's dfe resets, and then the configuration, which they must leave alone
   task automatic scenario_dfe_reset();
     if (event_count == 0)
       fail("dfe_reset needs a case with dfe resets");
+    if (case_name == "dfe_reset")
+      word_check[3] = "slot 4, which processed nothing, after slot 3 processed symbol 1 and formed no word";
     while (!events_done)
       @(posedge dfe_clk);
     wait_line(line_taken + 200 * lines_per_sample);
@@ -1153,7 +1201,8 @@ module tb_astoria_tae;
     word_check[1] = "slot 1's second index-13 symbol, PREFIX_13 shortened below the count before its prefix end (B)";
     word_check[2] = "slot 1's third index-13 symbol, skipped with both halves held";
     word_check[3] = "slot 2's symbol 0, PREFIX_0 shortened before its settle point (A)";
-    word_check[4] = "slot 3's symbol 0, renumbered by a late strobe, PREFIX_0 lengthened after slot 2's symbol 0 (D)";
+    word_check[4] = {"slot 3's symbol 0 alone, renumbered by a late strobe, PREFIX_0 lengthened after slot 2's symbol 0 (D), ",
+                     "with slot 2's paired symbol 1 left without a word"};
     word_check[5] = "slot 3's symbol 1, PREFIX_1 shortened after its decision (C), and REFERENCE bit 2 set late";
     word_check[6] = "slot 3's symbol 4, PREFIX_4 lengthened after its decision (C), and enable set late";
     word_check[7] = "slot 3's symbol 7, PREFIX_7 lengthened for mode B after its settle point (B)";
