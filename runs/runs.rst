@@ -315,6 +315,24 @@ a core exists.
      - 0
      - 0 (router)
      - sign-off s3 +31.3 / +128.6, hold +13.7, 71.79 mW; 1,057 hold buffers (524 scan shift); routed utilization 71.0%; the derivative's layout
+   * - S9, astoria_tae on the RTL with the slot, ring response and FIFO reset mends
+     - 1d95681
+     - repair stage, GDS
+     - repair +30.4 / +124.2
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - sign-off's timing groups +33.4 / +125.3, hold +12.8; 1,386 hold buffers (1,069 scan shift, none on SRAM inputs)
+   * - U6, the derivative on the same RTL, chain order through clock inverters
+     - 7201279
+     - repair stage, GDS
+     - repair +31.5 / +105.9
+     - 0
+     - repair +15.2
+     - 0
+     - 0 (router)
+     - 681 hold buffers (318 scan shift, none on SRAM inputs)
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
@@ -323,4 +341,5 @@ grid, score and fraction, closure and final sign-off records, the clock mux
 switching, Gray pointer, placement trial, CI time and release records, the record of
 release 1.1's power and area recovery, the record of release 1.2's functional ECO and release
 2.0's what-if beside it, the records of release 2.0's layout and PREFIX promise, the record
-of the derivative's layout, and the record of the project's checks on bad inputs.
+of the derivative's layout, the record of the project's checks on bad inputs, and the record
+of the slot accumulation, ring response and FIFO reset faults.
