@@ -172,10 +172,12 @@ By then it had passed size, structure, placement, grid, crossings, lvs,
 equiv, macros, parasitics, electrical, slack, corners, power, routing and
 ir. It had not finished drc, rtl, clocks, sdc, constrained, exceptions,
 antenna and frozen, and it wrote no report, so its power figure was not
-kept. The slacks below are read from its timing reports. The run on U6 had
-passed size, structure, placement, grid, crossings, equiv, lvs, macros,
-parasitics, electrical, slack and corners when this record was written, and
-its slacks are read the same way.
+kept. The slacks below are read from its timing reports. The run on U6 passed
+size, structure, placement, grid, crossings, equiv, lvs, macros, parasitics,
+electrical, slack, corners and power, and was then stopped to leave the cores
+to a CI run, before routing, ir, drc, rtl, clocks, sdc, constrained,
+exceptions, antenna and frozen and without a report. Its slacks are read the
+same way, and its power figure was not kept either.
 
 .. list-table::
    :header-rows: 1
@@ -191,4 +193,4 @@ its slacks are read the same way.
      - +14.7 ps
    * - groups passed
      - 15 of the 23 asked for, none failed
-     - 12 of the 23 asked for by the time of this record, none failed
+     - 13 of the 23 asked for, none failed
