@@ -418,3 +418,14 @@ crossing report 1,411 and the clock reports 1,477. ``astoria_tae``'s clock
 reports set the end again; the derivative's layout parts end 202 s earlier,
 although its route part, whose tree stage now runs the chain order, took 998
 s against 886 for ``astoria_tae``'s. The 30-minute aim is met.
+
+The CI of commit a3bf2bf, the mended RTL of both levels with its bench
+checks, passed in 3,770 s (62.8 minutes) on a clean clone with an empty HOME,
+over the 30-minute aim. It shared the machine for most of its time with the
+sign-off command's logic, layout and timing groups on layouts S9 and U6 (6
+jobs each) and, for 15 minutes, with a second run of ``astoria_tae``'s tree
+stage, and the machine's out-of-memory handler stopped one of those sign-off
+runs. The routing parts took 2,530 and 2,798 s against about 1,000 s beside
+the record run, mutants 1,994 s, and ``astoria_tae``'s clock reports again
+set the end. The run says nothing of the time on a quiet machine, which was
+not measured for this commit.
