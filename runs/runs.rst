@@ -323,7 +323,7 @@ a core exists.
      - repair +15.1
      - 0
      - 0 (router)
-     - sign-off's timing groups +33.4 / +125.3, hold +12.8; 1,386 hold buffers (1,069 scan shift, none on SRAM inputs)
+     - record run +33.4 / +125.3, hold +12.8, 69.56 mW; 1,386 hold buffers (1,069 scan shift, none on SRAM inputs); the tree stage again at 7201279 wrote the same DEF
    * - U6, the derivative on the same RTL, chain order through clock inverters
      - 7201279
      - repair stage, GDS
@@ -332,7 +332,7 @@ a core exists.
      - repair +15.2
      - 0
      - 0 (router)
-     - 681 hold buffers (318 scan shift, none on SRAM inputs)
+     - record run s4 +36.5 / +106.3, hold +14.7, 71.27 mW; 681 hold buffers (318 scan shift, none on SRAM inputs); routed utilization 70.8%
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,

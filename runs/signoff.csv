@@ -1,31 +1,31 @@
 name,figure,value
 astoria_tae,bench_latency_cycles,64490
 astoria_tae,bench_symbol_cycles,58580
-astoria_tae,cell_area_um2,12183.7
+astoria_tae,cell_area_um2,12107.8
 astoria_tae,core_area_um2,67024.2
 astoria_tae,die_area_um2,69325.7
 astoria_tae,excepted_endpoints,668
 astoria_tae,exceptions,40
-astoria_tae,hold_slack_ns,0.013362
+astoria_tae,hold_slack_ns,0.012828
 astoria_tae,max_delays_ns,0.6
 astoria_tae,period_ns,0.678
-astoria_tae,power_mw,69.9551
-astoria_tae,setup_slack_ns,0.03342
-astoria_tae,synth_cells,71598
-astoria_tae,timed_endpoints,109919
-astoria_tae,wire_length_um,904506
+astoria_tae,power_mw,69.563
+astoria_tae,setup_slack_ns,0.033366
+astoria_tae,synth_cells,71337
+astoria_tae,timed_endpoints,109989
+astoria_tae,wire_length_um,906857
 astoria_tae_u2,bench_latency_cycles,34116
 astoria_tae_u2,bench_symbol_cycles,34100
-astoria_tae_u2,cell_area_um2,14921
+astoria_tae_u2,cell_area_um2,14773.2
 astoria_tae_u2,core_area_um2,68938.2
 astoria_tae_u2,die_area_um2,71272.1
 astoria_tae_u2,excepted_endpoints,668
 astoria_tae_u2,exceptions,40
-astoria_tae_u2,hold_slack_ns,0.013667
+astoria_tae_u2,hold_slack_ns,0.014728
 astoria_tae_u2,max_delays_ns,0.6
 astoria_tae_u2,period_ns,0.678
-astoria_tae_u2,power_mw,71.7913
-astoria_tae_u2,setup_slack_ns,0.031312
-astoria_tae_u2,synth_cells,89636
-astoria_tae_u2,timed_endpoints,126216
-astoria_tae_u2,wire_length_um,1.06334e+06
+astoria_tae_u2,power_mw,71.2735
+astoria_tae_u2,setup_slack_ns,0.036494
+astoria_tae_u2,synth_cells,89274
+astoria_tae_u2,timed_endpoints,126286
+astoria_tae_u2,wire_length_um,1.0212e+06

@@ -158,26 +158,27 @@ flops in 753 leaf runs.
 Sign-off
 --------
 
-Each level's routed layout was read by the sign-off command with the logic,
-layout, deck and timing groups only (``--only``), beside the flow of the
-other level and a CI run. The function groups (bench, coverage, mutants and
-gate-level simulation), the goals, the faults and the record were not run on
-these layouts, so neither level has a whole sign-off run or a record of the
-mended RTL, and ``runs/signoff.csv`` still holds release 2.0's and 2.1's
-figures.
+The first sign-off runs on S9 and U6 read the layouts with the logic, layout,
+deck and timing groups only (``--only``), beside the flow of the other level
+and a CI run. The one on S9 was stopped by the machine's out-of-memory
+handler after 15 groups, and the one on U6 by hand after 13, to leave the
+cores to a CI run. Neither failed a group, and neither wrote a report.
 
-The run on S9 was stopped by the machine's out-of-memory handler after 38
-minutes, once an image of the layout had started a second flow beside it.
-By then it had passed size, structure, placement, grid, crossings, lvs,
-equiv, macros, parasitics, electrical, slack, corners, power, routing and
-ir. It had not finished drc, rtl, clocks, sdc, constrained, exceptions,
-antenna and frozen, and it wrote no report, so its power figure was not
-kept. The slacks below are read from its timing reports. The run on U6 passed
-size, structure, placement, grid, crossings, equiv, lvs, macros, parasitics,
-electrical, slack, corners and power, and was then stopped to leave the cores
-to a CI run, before routing, ir, drc, rtl, clocks, sdc, constrained,
-exceptions, antenna and frozen and without a report. Its slacks are read the
-same way, and its power figure was not kept either.
+The record run was ``make signoff SIGNOFF_ARGS=--record`` at commit 220649f
+in the working tree, with the build folder of S9 and U6, beside only
+sign-off's power checks in mode B and a drawing of S9. Every stage's inputs
+were unchanged but for S9's clock tree stage, whose stamp held the chain
+order's script before commit 7201279. That stage ran again and wrote the same
+DEF byte for byte, so the routing, the repair and the GDS were not run again.
+The sign-off command ran at 10 jobs on ``astoria_tae`` and 6 on the
+derivative, each followed by the project's checks of its routed layout,
+which all passed::
+
+    SIGNOFF PASS astoria_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS astoria_tae_u2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Mode B's power comes from sign-off's power check alone, with each level's
+``mode_b`` run as the workload, on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,41 @@ same way, and its power figure was not kept either.
    * - hold at FF (worst mode)
      - +12.8 ps
      - +14.7 ps
-   * - groups passed
-     - 15 of the 23 asked for, none failed
-     - 13 of the 23 asked for, none failed
+   * - power at TT, mode A and mode B
+     - 69.56 and 55.96 mW (release 2.0: 69.96 and 56.2)
+     - 71.27 and 56.90 mW (release 2.1: 71.79 and 57.20)
+   * - static IR drop, worst rail
+     - 0.87%
+     - 0.74%
+   * - core tree at SS, mode A: port and mux, tree, insertion, skew
+     - 101.3, 244.8, 346.0 and 23.9 ps
+     - 101.9, 247.9, 349.8 and 17.7 ps
+   * - crossing bounds, worst datapath
+     - 455.0 ps at SS
+     - 465.0 ps at SS
+   * - coverage, lines and branches
+     - 99.0% and 98.4%
+     - 99.0% and 98.5%
+   * - mutants, all and control
+     - 27 of 30 and 17 of 20
+     - 26 of 30 and 16 of 20
+   * - bench, the runs' wall time
+     - 87 s
+     - 79 s
+
+The sign-off run on U6 is run s4 of the derivative. The bench time is over
+sign-off's 40 s aim at both levels. ``make bench`` alone on the quiet machine
+took 86 s at commit 220649f and 79 s at release 2.0's commit c6a335b, which
+took 38.7 s when it was released, so the machine was slower that day; the
+mends' checks add 3% of simulated time. Branch coverage of ``astoria_tae``
+fell from 98.5% to 98.4%, because the bench reaches neither an abandoned first
+fill in capture nor an unpaired symbol after a paired one in the same slot.
+The surviving mutants are those from before the mends: release 2.0's six, and
+run s3's eight at two units.
+
+A walk of S9's routed netlist from ``timing_ready`` found the kept AOI21
+before ``timing_valid`` replaced by an AND2 and a NOR2 (``remap18977``,
+``remap18978``), which the clock tree stage's setup repair wrote, so the port
+meets two gates there. U6 keeps the AOI21, and both keep the AO21 before the
+word registers' clock gate. Nothing in the flow holds the kept cells against
+the repair. The walk was not made on release 2.0's S8.
