@@ -429,3 +429,12 @@ runs. The routing parts took 2,530 and 2,798 s against about 1,000 s beside
 the record run, mutants 1,994 s, and ``astoria_tae``'s clock reports again
 set the end. The run says nothing of the time on a quiet machine, which was
 not measured for this commit.
+
+The CI of commit 8508e9c, which adds the record run of the mended RTL and
+changes no source, passed in 2,259 s (37.6 minutes) on a clean clone with an
+empty HOME, alone on the machine, over the 30-minute aim. The routing parts
+took 1,394 and 1,650 s, mutants 1,296 s and the bench 98 s, and
+``astoria_tae``'s clock reports set the end at 2,258 s. The same machine ran
+release 2.0's bench in 79 s that day against 38.7 s when it was released, so
+the machine was slower than for the earlier records. The stop's record of
+commit 220649f gives 2,467 s without its parts.
