@@ -771,9 +771,10 @@ Timing-word registers
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``timing_ready`` arrives 340 ps after the core edge in mode A, half of the
-678 ps cycle, so it meets exactly one cell inside the block before a register
-or a gate. Each of the two cells is an instance of ``tae_ready_gate``, which
-synthesis keeps:
+678 ps cycle, so the synthesized netlist puts exactly one cell inside the block
+between it and the D input of ``timing_valid``, and one between it and the
+enable of the word registers' clock gate. Each of the two cells is an instance
+of ``tae_ready_gate``, which synthesis keeps:
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +796,10 @@ synthesis keeps:
      - D of ``timing_valid``
 
 The other inputs of both cells, and the D inputs of the 64 word registers,
-come from registers. At a transfer the word registers take the queued word, or
+come from registers. The port also reaches the registers that track the
+presented and queued words (``word_present``, ``word_queued`` and
+``replace_event``), through three cells in the synthesized netlist of
+``astoria_tae`` and up to four in the derivative's. At a transfer the word registers take the queued word, or
 else a word formed in that cycle, or else keep their value. While no word is
 presented they take the formed word. In releases 1.1 and 1.2 the word
 registers loaded on every edge through a select on ``timing_ready``, and
