@@ -567,10 +567,13 @@ reset port falls or rises, on the clock named.
        affected.
 
 The ring node sees a core reset from at most the fifth ``ring_clk`` edge
-after the fall. It stops seeing it at most ten edges after the fall or five
-edges after the rise, or six edges after ``ring_reset_n`` rises, where the
-ring domain is still in reset then, whichever is later. Ring requests are answered as
-follows:
+after the fall. A reset that falls no later than one edge after the node
+stops seeing the previous core reset waits until the core sees the node's
+acknowledge of that one fall, and is seen from at most the ninth edge. The
+node stops seeing a core reset at most ten edges after the fall, or thirteen
+where it waited, or five edges after the rise, or six edges after
+``ring_reset_n`` rises, where the ring domain is still in reset then,
+whichever is later. Ring requests are answered as follows:
 
 .. list-table::
    :header-rows: 1

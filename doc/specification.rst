@@ -1102,11 +1102,21 @@ flips the acknowledge toggle. The ring node sees the synchronized
 acknowledge equal to its request and sends the response.
 
 A core reset sets a core-reset indication to the ring node and holds it until
-the ring node has acknowledged it. The ring node answers any pending request
-and any new one with an error status while the indication is seen, and
-ignores the acknowledge edge that may follow. From the reset until the ring
-node has acknowledged the indication, the core copies the synchronized
-request toggle into its acknowledge toggle and performs nothing. Status and
+the ring node has acknowledged it. The node's acknowledge is a register that
+copies the synchronized indication, and is held low while the ring domain is
+in reset. The indication falls after the release once the acknowledge is
+seen high, and is raised again only once it has been seen low, so a stale
+acknowledge never ends an indication. A core reset that comes while the
+acknowledge of the last indication is still high leaves a pending
+indication, raised once that acknowledge has fallen, and the node then sees
+the reset up to four ``ring_clk`` edges later than otherwise (see Resets in
+the interface document). A reset while the indication is high needs no new
+one, since the node sees it from then until after the release. The ring node
+answers any pending request and any new one with an error status while the
+indication is seen, and ignores the acknowledge edge that may follow. From
+the reset until the ring node has acknowledged its indication, the core
+copies the synchronized request toggle into its acknowledge toggle and
+performs nothing. Status and
 read data change only in a cycle in which the acknowledge toggle changes, to
 error and 0 where the copy changes it, so a response that the core has
 already answered holds while the ring node loads it. A core

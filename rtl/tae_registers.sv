@@ -51,6 +51,8 @@ module tae_registers (
   logic             request_seen;
   logic             ring_reset_seen;
   logic             reset_ack_seen;
+  logic             indication_raise;
+  logic             indication_pending;
   logic             copy_request;
   logic             access_start;
   logic             access_valid;
@@ -73,12 +75,24 @@ module tae_registers (
   );
 
   // core reset indication
-  always_ff @(posedge clock)
-    core_reset_indication <= reset_local || (core_reset_indication && !reset_ack_seen);
+  // The indication falls on the node's acknowledge and is raised again only once that acknowledge
+  // has fallen, so that no stale acknowledge can end it. A reset that comes while the acknowledge
+  // is still high waits as a pending indication until then. A reset while the indication is up
+  // needs no new one, since the node has seen it from then on.
+  assign indication_raise = (reset_local || indication_pending) && !reset_ack_seen;
 
-  // While the core is in reset, its indication is not yet acknowledged, or the ring is in reset,
-  // the acknowledge toggle follows the request toggle, so that no request seen then is performed.
-  assign copy_request = reset_local || core_reset_indication || ring_reset_seen;
+  always_ff @(posedge clock) begin
+    if (indication_raise)
+      core_reset_indication <= 1'b1;
+    else if (reset_ack_seen && !reset_local)
+      core_reset_indication <= 1'b0;
+    indication_pending <= !indication_raise && (indication_pending || (reset_local && !core_reset_indication));
+  end
+
+  // While the core is in reset, its indication is pending or not yet acknowledged, or the ring is
+  // in reset, the acknowledge toggle follows the request toggle, so that no request seen then is
+  // performed.
+  assign copy_request = reset_local || indication_pending || core_reset_indication || ring_reset_seen;
   assign access_start = !copy_request && !access_valid && request_seen != core_ack_toggle;
 
   // decode

@@ -73,6 +73,7 @@ module tb_astoria_tae;
   // ring edges in which a core reset may be seen by the node, and in which it must be
   logic   ring_error_window = 1;
   logic   ring_error_certain = 0;
+  bit     core_reset_late = 0;
   longint ring_edges = 0;
   longint core_fall_edge = 0;
   longint core_rise_edge = -1;
@@ -435,6 +436,7 @@ module tb_astoria_tae;
     // Leaving clk_lo, the core root can stay high for up to a clk_hi cycle while the clk_lo gate
     // drains its high phase, so the second core edge may come a clk_hi cycle later.
     reset_clear_cycles = east_on_lo ? 4 : 3;
+    core_reset_late = ring_error_window;
     ring_error_window = 1;
     core_fall_edge = ring_edges;
     core_rise_edge = -1;
@@ -453,13 +455,14 @@ module tb_astoria_tae;
     ring_error_certain = 0;
   endfunction
 
-  // the node sees a core reset from the fifth ring edge after the fall, and may go on seeing it until ten
-  // edges after the fall and five after the rise; one edge more is allowed each way
+  // the node sees a core reset from the fifth ring edge after the fall and may go on seeing it until ten
+  // edges after the fall and five after the rise, or from the ninth and until thirteen after the fall where
+  // the reset falls while the previous one's window is open; one edge more is allowed each way
   always @(posedge ring_clk) begin
     ring_edges++;
-    if (ring_error_window && !core_reset_n && ring_edges - core_fall_edge >= 6)
+    if (ring_error_window && !core_reset_n && ring_edges - core_fall_edge >= (core_reset_late ? 10 : 6))
       ring_error_certain = 1;
-    if (ring_error_window && core_rise_edge >= 0 && ring_edges - core_fall_edge >= 11
+    if (ring_error_window && core_rise_edge >= 0 && ring_edges - core_fall_edge >= (core_reset_late ? 14 : 11)
         && ring_edges - core_rise_edge >= 6)
       ring_error_window = 0;
   end

@@ -1,4 +1,4 @@
-# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|sram_clock|ring_response|fifo_reset|clock_mux_gates]
+# own simulations: make -f tests/Makefile [clock_mux|reset|burst|gray|sram_clock|ring_response|ring_reset|fifo_reset|clock_mux_gates]
 
 THIS_MAKEFILE := $(realpath $(lastword $(MAKEFILE_LIST)))
 ROOT := $(realpath $(dir $(THIS_MAKEFILE))/..)
@@ -36,7 +36,7 @@ CLOCK_MUX_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_clock_gate.sv tae_
 RESET_SOURCES ?= $(addprefix $(ROOT)/,$(DESIGN_FILES))
 MACRO_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-TESTS := clock_mux reset burst gray sram_clock ring_response fifo_reset
+TESTS := clock_mux reset burst gray sram_clock ring_response ring_reset fifo_reset
 
 .PHONY: all $(TESTS) clock_mux_gates check-tools
 
@@ -189,7 +189,16 @@ sram_clock: check-tools $(CELLS)
 RING_RESPONSE_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_reset_sync.sv tae_ring_node.sv tae_registers.sv)
 
 ring_response: check-tools $(CELLS)
-	$(call run_test,ring_response,tb_ring_response,$(RING_RESPONSE_SOURCES),RING RESPONSE PASS)
+	$(call run_test,ring_response,tb_ring_response,+incdir+$(ROOT)/tests/ring_response $(RING_RESPONSE_SOURCES),RING RESPONSE PASS)
+
+# A write of SEQUENCE over the ring, consumed at each ring edge after the second of two core resets
+# of the minimum width 70 to 120 ns apart, then read back (tests/ring_reset/tb_ring_reset.sv), on the
+# node and registers of tests/ring_response/ring_pair.svh.
+# RING_RESET_SOURCES replaces the design's files, for the RTL before a mend.
+RING_RESET_SOURCES ?= $(addprefix $(ROOT)/rtl/,tae_sync.sv tae_reset_sync.sv tae_ring_node.sv tae_registers.sv)
+
+ring_reset: check-tools $(CELLS)
+	$(call run_test,ring_reset,tb_ring_reset,+incdir+$(ROOT)/tests/ring_response $(RING_RESET_SOURCES),RING RESET PASS)
 
 # Capture alone under two core resets of the minimum width, the second 20 to 120 ns after the first,
 # with a sample on every dfe_clk edge (tests/fifo_reset/tb_fifo_reset.sv). It reuses the Gray pointer
