@@ -1158,7 +1158,10 @@ the west column beside the sample pins, and the sequencer in the east column
 beside the timing word. The ring pins enter through the north gap to the ring
 node at the band's north edge. The clock, reset and scan pins sit in the
 south gap, and ``u_core_clock`` sits directly above them at the band's south
-edge, so the tree root is at the centre of the core.
+edge, so the tree root is at the centre of the core. Its two clock gates and
+the OR between them take the first row above the gap, with the test select
+above the OR, and are fixed there before the other cells are legalized, since
+a few microns of detour inside the mux cost several ps of its 110 ps share.
 
 Budgets
 ~~~~~~~

@@ -117,8 +117,59 @@ foreach inst $root_cells {
     }
   }
 }
+# The core mux's clock path runs from either gate through the OR into the test select. Left to the
+# legalizer among the other root cells, the OR once landed 6 um off that path and cost 6 ps of the
+# mux's 110, so these four are set on the first two rows above the gap, the OR between the gates and
+# the test select above the OR, and held there for good while the rest is legalized round them.
+set mux_floor $band_y
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $root_x && [$box xMax] >= $root_x && [$box yMin] < $middle_y} {
+    set mux_floor [expr {max($mux_floor, [$box yMax])}]
+  }
+}
+set mux_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $mux_floor && [$box xMin] <= $root_x && [$box xMax] >= $root_x} {
+    lappend mux_rows [list [$box yMin] $row]
+  }
+}
+lassign [lsort -integer -index 0 $mux_rows] first_row second_row
+set site_width [[[lindex $first_row 1] getSite] getWidth]
+set site_origin [[[lindex $first_row 1] getBBox] xMin]
+proc on_site {x} {
+  global site_width site_origin
+  return [expr {$site_origin + (($x - $site_origin) / $site_width) * $site_width}]
+}
+set mux_path {u_core_clock.u_high_gate.u_cell u_core_clock.u_clock_or u_core_clock.u_low_gate.u_cell}
+set path_width 0
+foreach name $mux_path {
+  incr path_width [[[$block findInst $name] getMaster] getWidth]
+}
+set x [on_site [expr {$root_x - $path_width / 2}]]
+set mux_cells {}
+foreach name $mux_path {
+  set inst [$block findInst $name]
+  $inst setOrient [[lindex $first_row 1] getOrient]
+  $inst setLocation $x [lindex $first_row 0]
+  lappend mux_cells $inst
+  incr x [[$inst getMaster] getWidth]
+}
+set or_box [[$block findInst u_core_clock.u_clock_or] getBBox]
+set select [$block findInst u_core_clock.u_test_select.u_cell]
+$select setOrient [[lindex $second_row 1] getOrient]
+$select setLocation [on_site [expr {([$or_box xMin] + [$or_box xMax] - [[$select getMaster] getWidth]) / 2}]] \
+  [lindex $second_row 0]
+lappend mux_cells $select
+foreach inst $mux_cells {
+  $inst setPlacementStatus FIRM
+}
+
 foreach inst [concat $root_cells [lsort -unique $glue]] {
-  $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / 2}] $band_y
+  if {[lsearch -exact $mux_cells $inst] < 0} {
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / 2}] [lindex $second_row 0]
+  }
 }
 
 # timing-word output registers
