@@ -333,6 +333,42 @@ a core exists.
      - 0
      - 0 (router)
      - record run s4 +36.5 / +106.3, hold +14.7, 71.27 mW; 681 hold buffers (318 scan shift, none on SRAM inputs); routed utilization 70.8%
+   * - S10, astoria_tae on the RTL with the core reset indication mend
+     - 191eafd
+     - repair stage, GDS
+     - repair +30.0 / +129.3
+     - 0
+     - repair +14.9
+     - 0
+     - 0 (router)
+     - record run failed (faults group): core mux 111.3 ps in mode B at SS over 110; sign-off setup +28.7 under +29.9
+   * - U7, the derivative on the same RTL
+     - 191eafd
+     - repair stage, GDS
+     - repair +31.2 / +123.6
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - 91,917 synthesized cells (U6: 89,298); core mux 103.3 ps; record run stopped after 10 groups
+   * - S11, S10's placement with the mux's path cells fixed in order
+     - 913d996
+     - repair stage, GDS
+     - repair +33.9 / +131.2
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - core mux 104.4 / 103.5 ps at SS; record run on a clean clone: SIGNOFF PASS, setup +28.1 (under +29.9), hold +14.1, 69.94 mW
+   * - U8, U7's placement with the same clock tree stage
+     - 913d996
+     - repair stage, GDS
+     - repair +30.4 / +115.8
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - core mux 101.6 / 101.2 ps at SS; project checks of the routed layout pass; no sign-off run
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,

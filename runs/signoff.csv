@@ -1,19 +1,19 @@
 name,figure,value
 astoria_tae,bench_latency_cycles,64490
 astoria_tae,bench_symbol_cycles,58580
-astoria_tae,cell_area_um2,12107.8
+astoria_tae,cell_area_um2,12066.4
 astoria_tae,core_area_um2,67024.2
 astoria_tae,die_area_um2,69325.7
 astoria_tae,excepted_endpoints,668
 astoria_tae,exceptions,40
-astoria_tae,hold_slack_ns,0.012828
+astoria_tae,hold_slack_ns,0.014098
 astoria_tae,max_delays_ns,0.6
 astoria_tae,period_ns,0.678
-astoria_tae,power_mw,69.563
-astoria_tae,setup_slack_ns,0.033366
-astoria_tae,synth_cells,71337
-astoria_tae,timed_endpoints,109989
-astoria_tae,wire_length_um,906857
+astoria_tae,power_mw,69.941
+astoria_tae,setup_slack_ns,0.028091
+astoria_tae,synth_cells,71321
+astoria_tae,timed_endpoints,109996
+astoria_tae,wire_length_um,901568
 astoria_tae_u2,bench_latency_cycles,34116
 astoria_tae_u2,bench_symbol_cycles,34100
 astoria_tae_u2,cell_area_um2,14773.2
