@@ -9,11 +9,11 @@ set hold_margin 15.0
 
 # routed repair
 # Detailed routing leaves some paths a few ps short of what repair on global routes aimed at,
-# mostly hold on scan shift paths and timing_ready into the timing-word registers' clock gate.
-# They are repaired on extracted wires, up to 30 ps of setup, since sign-off reads mode A's worst
-# path about 3 ps above the flow and its target is +29.9 ps; only the nets of new and resized cells
-# are routed again.
-set eco_setup_margin 30.0
+# mostly hold on scan shift paths and timing_ready into the sequencer. They are repaired on
+# extracted wires, up to 36 ps of setup: the target is +29.9 ps in mode A, and sign-off, on its own
+# extraction, has read the worst path from 5.8 ps below the flow (timing_ready, S11) to 5.0 ps
+# above it. Only the nets of new and resized cells are routed again.
+set eco_setup_margin 36.0
 
 # The fillers go, for room, but one of each master. The repair lays fillers on a copy to judge a
 # round, from the spacer masters that the design holds, and with the decaps alone, whose widths
@@ -48,6 +48,40 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# hold buffers on late paths
+# The tree and routing stages pad hold on estimated wires, and on extracted ones a chain of their
+# buffers can give more than the margin needs. The first buffer of a chain on a path under the
+# setup margin is taken out where the hold through it keeps 5 ps over the margin without its delay
+# at FF. The repair below pads again any end that falls short.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set spare_buffers {}
+foreach inst [get_cells -quiet hold*] {
+  set name [get_full_name $inst]
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  if {[get_property $output slack_max] >= $eco_setup_margin} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {$driver ne "" && [string match hold* [get_full_name [get_cells -of_objects $driver]]]} {
+    continue
+  }
+  set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+  if {[get_property $output slack_min] - $delay >= $hold_margin + 5.0} {
+    lappend spare_buffers $name
+    puts [format "eco: %s out, setup %.1f ps, hold %.1f ps less %.1f ps" $name \
+      [get_property $output slack_max] [get_property $output slack_min] $delay]
+  }
+}
+if {[llength $spare_buffers]} {
+  global_route -start_incremental
+  remove_buffers $spare_buffers
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+puts "eco: [llength $spare_buffers] hold buffers taken out"
+
 hold_repair $modes {repair_routed $eco_setup_margin $hold_margin}
 
 # Decaps that the repair's placement pushed aside go back to their sites where no cell of the
