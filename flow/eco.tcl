@@ -54,7 +54,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # buffers can give more than the margin needs. The first buffer of a chain on a path under the
 # setup margin is taken out where the hold through it keeps 5 ps over the margin without its delay
 # at FF. The repair below pads again any end that falls short.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/7_eco_start.spef
+read_spef $results/7_eco_start.spef
 set spare_buffers {}
 foreach inst [get_cells -quiet hold*] {
   set name [get_full_name $inst]
@@ -67,7 +69,8 @@ foreach inst [get_cells -quiet hold*] {
   if {$driver ne "" && [string match hold* [get_full_name [get_cells -of_objects $driver]]]} {
     continue
   }
-  set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+    [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
   if {[get_property $output slack_min] - $delay >= $hold_margin + 5.0} {
     lappend spare_buffers $name
     puts [format "eco: %s out, setup %.1f ps, hold %.1f ps less %.1f ps" $name \
