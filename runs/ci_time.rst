@@ -438,3 +438,12 @@ took 1,394 and 1,650 s, mutants 1,296 s and the bench 98 s, and
 release 2.0's bench in 79 s that day against 38.7 s when it was released, so
 the machine was slower than for the earlier records. The stop's record of
 commit 220649f gives 2,467 s without its parts.
+
+The CI of commit bcfae14, whose repair stage takes out hold buffers that
+extracted wires do not need, passed in 2,912 s (48.5 minutes) on a clean
+clone with an empty HOME, over the 30-minute aim. It shared the machine with
+the derivative's sign-off run (6 jobs) throughout, and its processes were
+marked first for the out-of-memory handler, since a CI run started beside
+two sign-off runs an hour earlier had run the machine out of memory and the
+handler had stopped one of them. The routing parts took 1,809 and 2,096 s,
+mutants 1,462 s.

@@ -5,7 +5,8 @@ Reading the mended RTL against the specification's Ring handshake and the
 interface document's Resets section found one more fault that no testbench
 case reached, in the RTL that both levels share. This record gives its cause
 and mend, the test that shows it, and the layout runs of the mended RTL: S10
-and U7 by the flow as it was, and S11 and U8 after the flow change that S10
+and U7 by the flow as it was, S11 and U8 after the flow change that S10
+called for, and S12 and U9 after the repair stage change that S11's sign-off
 called for.
 
 Cause and mend
@@ -209,8 +210,8 @@ setup +28.1 ps in mode A, +138.5 ps in mode B and +229.4 ps in shift at SS,
 hold +14.1 ps at FF, power 69.94 mW in mode A at TT, static IR drop 0.93%,
 coverage 99.0% of lines and 98.45% of branches, mutants 27 of 30 and 17 of 20
 (the same six survivors), bench 78 s. **Setup in mode A misses the +29.9 ps
-target** by 1.8 ps; the flow's own repair measured +33.9 ps, and the paths
-that set sign-off's figure were not read. The run's
+target** by 1.8 ps; the flow's own repair measured +33.9 ps (see Repair
+stage change below for the path). The run's
 own project checks were stopped; the same checks were run beside it on the
 same layout files and all passed: route check, floorplan and spares, scan
 shift, clock report at SS, TT and FF, path classes, crossing report (every
@@ -220,4 +221,137 @@ S10, of the same RTL.
 
 The project's route check, floorplan and spares check, scan shift
 simulation, clock report at SS, TT and FF and equivalence of the routed
-netlist with the RTL all passed on U8. U8 has had no sign-off run.
+netlist with the RTL all passed on U8. U8 had no sign-off run, since the
+change below replaced it.
+
+Repair stage change
+-------------------
+
+Sign-off's worst setup path of S11 in mode A at SS runs from ``timing_ready``
+into ``replace_event`` through two hold buffers that the clock tree stage put
+after the input's NAND2 on estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Flow (routed repair)
+     - Sign-off
+   * - input reference (mean register clock arrival)
+     - 333.4 ps
+     - 337.4 ps
+   * - port to D, two hold buffers among it (26.8 and 27.2 ps)
+     - 201.3 ps
+     - 203.3 ps
+   * - clock of ``replace_event``
+     - 288.3 ps
+     - 289.8 ps
+   * - slack
+     - +33.9 ps
+     - +28.1 ps
+
+Sign-off's extraction gives the clock tree's deep branches, which set the
+mean arrival that the port budgets count from, about 4 ps more than the
+flow's, and the sequencer's registers sit on a branch 48 ps ahead of that
+mean, so the input's path lost 5.8 ps between the two. On extracted wires
+the hold at FF through the buffers was 37.7 ps with both, against the 15 ps
+that the repairs keep: one of them was not needed.
+
+The repair stage now takes out the first hold buffer of a chain that stands
+on a path under its setup margin where the hold through it keeps 5 ps over
+the hold margin without the buffer's delay at FF, routes the changed net and
+then repairs as before, aiming at 36 ps of setup in place of 30, since
+sign-off has read the worst path from 5.8 ps below the flow (S11) to 5.0 ps
+above it (U6). Both levels ran the changed stage of commit 22b0d29 from
+their S11 and U8 routed databases, which it does not change, as S12 and U9.
+Commit bcfae14 has the step read the extracted wires by ``write_spef`` and
+``read_spef`` and the buffer's delay from the rise and fall arrival
+properties, as OpenROAD names them; run again, the stage wrote S12's and
+U9's DEF and netlist byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S12 (``astoria_tae``)
+     - U9 (``astoria_tae_u2``)
+   * - hold buffers taken out
+     - 1 (``hold18790``: setup 33.9 ps, hold 35.7 ps less 11.5 ps)
+     - none under the margin
+   * - setup mode A, B and shift at SS, routed repair
+     - +37.0, +131.2 and +226.9 ps (S11: +33.9, +131.2, +226.9)
+     - +35.8, +115.8 and +228.9 ps (U8: +30.4, +115.8, +228.9)
+   * - worst path in mode A, routed repair
+     - inside butterfly unit 0 (twiddle into a product register)
+     - ``timing_ready`` into the word registers' clock gate
+   * - hold at FF, routed repair
+     - +15.1 ps
+     - +15.1 ps
+   * - overflow and router violations
+     - 0 and 0
+     - 0 and 0
+   * - hold buffers: scan shift, functional, SRAM inputs
+     - 1,089, 349, 0 (S11: 1,088, 350, 0)
+     - 458, 351, 0 (as U8)
+
+Sign-off of S12 and U9
+----------------------
+
+``make LEVEL=astoria_tae signoff-level SIGNOFF_ARGS=--record`` on a clean
+clone of 22b0d29, with an empty HOME and the build folder of S12 (no stage
+ran again), ended on 2026-12-25 with::
+
+    SIGNOFF PASS astoria_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and every project check after it passed. The derivative's run of the same
+command on a clean clone of its own was stopped in its sign-off when the
+machine ran out of memory, after a CI run was started beside the two; the
+project checks that the command runs after the sign-off passed on U9, and
+``signoff run signoff/astoria_tae_u2.toml -j 6 --record`` on the same clone
+and build folder, with an empty HOME, ended with::
+
+    SIGNOFF PASS astoria_tae_u2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Mode B power comes from sign-off's power check alone on the same layouts,
+with the configuration's power mode and workload set to mode B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - S12 (S11)
+     - U9 (U6)
+   * - setup mode A, B and shift at SS
+     - +42.2, +138.5 and +229.4 ps (+28.1, +138.5, +229.4)
+     - +32.1, +117.4 and +232.4 ps (+36.5, +106.3, +239.4)
+   * - worst path in mode A
+     - butterfly unit 0, twiddle into a product register
+     - ``timing_ready`` into the word registers' clock gate
+   * - hold at FF
+     - +14.1 ps (+14.1)
+     - +13.6 ps (+14.7)
+   * - power at TT, mode A and mode B
+     - 69.94 and 56.16 mW (69.94, mode B not run)
+     - 71.31 and 56.95 mW (71.27, 56.90)
+   * - static IR drop, worst rail
+     - 0.93% (0.93%)
+     - 0.84% (0.74%)
+   * - coverage, lines and branches
+     - 99.03% and 98.45% (the same)
+     - 98.99% and 98.53% (99.0%, 98.5%)
+   * - mutants, all and control
+     - 27 of 30 and 17 of 20 (the same six survivors)
+     - 26 of 30 and 16 of 20 (the same counts)
+   * - bench, the runs' wall time
+     - 74 s (78 s)
+     - 74 s (79 s)
+
+The project's checks of S12 after the run: route check, scan shift over 16
+chains, floorplan and spares (57 clusters, worst register 24.9 um), clock
+report at SS, TT and FF (core mux 104.4 and 103.5 ps at SS, as S11), path
+classes at SS and FF (worst SRAM input hold 17.6 ps at FF), crossing report
+(worst 432.5 ps at SS), SLVT share (16.1%), equivalence of the routed netlist
+with the RTL and the project's simulations. On U9 the same checks passed:
+66 clusters, worst register 24.6 um, core mux 101.6 and 101.2 ps, worst SRAM
+input hold 20.6 ps at FF, crossings 444.6 ps at SS, SLVT 24.12%.
+

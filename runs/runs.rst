@@ -369,6 +369,24 @@ a core exists.
      - 0
      - 0 (router)
      - core mux 101.6 / 101.2 ps at SS; project checks of the routed layout pass; no sign-off run
+   * - S12, S11's routed database through the changed repair stage
+     - 22b0d29
+     - repair stage, GDS
+     - repair +37.0 / +131.2
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - one hold buffer taken out of timing_ready into replace_event; record run on a clean clone: SIGNOFF PASS, setup +42.2 / +138.5, hold +14.1, 69.94 mW
+   * - U9, U8's routed database through the same stage
+     - 22b0d29
+     - repair stage, GDS
+     - repair +35.8 / +115.8
+     - 0
+     - repair +15.1
+     - 0
+     - 0 (router)
+     - no hold buffer under the margin; record run on a clean clone: SIGNOFF PASS, setup +32.1 / +117.4, hold +13.6, 71.31 mW
 
 Routed rows give the flow's own slacks on its extraction, at SS for setup.
 Records of runs that decided something: the sizing, first-placement,
