@@ -446,4 +446,5 @@ the derivative's sign-off run (6 jobs) throughout, and its processes were
 marked first for the out-of-memory handler, since a CI run started beside
 two sign-off runs an hour earlier had run the machine out of memory and the
 handler had stopped one of them. The routing parts took 1,809 and 2,096 s,
-mutants 1,462 s.
+mutants 1,462 s. Its flows, from synthesis on, wrote the routed DEF of S12
+and of U9 byte for byte.
