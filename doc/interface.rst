@@ -550,9 +550,9 @@ reset port falls or rises, on the clock named.
        next accepted strobe.
    * - ``dfe``
      - The samples taken from the second ``dfe_clk`` edge after the fall to
-       the fourth after the rise are dropped, or to the sixth where the fall
-       comes within eight ``dfe_clk`` cycles of the previous ``dfe`` reset's
-       rise.
+       the fourth after the rise are dropped. Where the fall comes within
+       eight ``dfe_clk`` cycles of the previous ``dfe`` reset's rise, those on
+       the fifth and sixth edges after the rise may be dropped too.
      - A reference symbol in capture is abandoned, counted as skipped, and
        its half is freed. If it was the slot's last reference symbol, the
        slot's word is formed as for a skipped one. Symbol numbering goes on
